@@ -8,7 +8,7 @@ SIGNOFF_JOBS ?= 4
 
 export TMPDIR := /tmp
 
-.PHONY: help coeffs cases model-check model-test model bench mutants coverage early four-state scan-flush signoff ci
+.PHONY: help coeffs cases model-check model-test model bench mutants coverage early four-state formal scan-flush signoff ci
 
 help:
 	@echo "targets: coeffs cases model-check model-test bench mutants ci"
@@ -48,6 +48,10 @@ four-state:
 scan-flush:
 	DB=$(DB) tests/scan/run.sh $(KIT)
 
+# own proof: the output shift loaded one edge late changes no port value (tests/formal/shift_load.sv)
+formal:
+	tests/formal/run.sh
+
 # constraints and taps of each level on its globally placed database
 early:
 	$(SIGNOFF) run signoff/ddc_asap7.toml -j $(SIGNOFF_JOBS) --early build/flow/asap7/3_1_global_place.odb --out build/signoff/ddc_asap7.early
@@ -58,6 +62,7 @@ ci: model
 	$(MAKE) --no-print-directory mutants
 	$(MAKE) --no-print-directory coverage
 	$(MAKE) --no-print-directory four-state
+	$(MAKE) --no-print-directory formal
 	$(MAKE) --no-print-directory KIT=asap7 views-check
 	$(MAKE) --no-print-directory KIT=sg13g2 views-check
 	$(MAKE) --no-print-directory -j2 ci-flow
@@ -89,7 +94,32 @@ signoff:
 		$(MAKE) --no-print-directory KIT=$$kit handoff || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory four-state || failed=1; \
+	$(MAKE) --no-print-directory formal || failed=1; \
+	$(MAKE) --no-print-directory drc-coverage || failed=1; \
 	test $$failed -eq 0
+
+# ASAP7 DRC over the whole die: sign-off's drc check judges 36 of the die's 162 windows of 10 um, drawn by
+# --seed with more weight on windows with more signal wires; these 15 draws (0 is the whole run's) together judge
+# every window of the release-1.0 layout (runs/drc_coverage.rst). Five at a time, three cores each; the table
+# of the first draw that judged each window goes to build/signoff/drc_coverage/drc_windows.txt, and the target
+# fails on a draw that fails and on a window that no draw judged
+DRC_SEEDS := 0 2 3 10 13 15 20 42 75 91 116858 184801 202052 244751 299962
+DRC_COVERAGE_OUT := build/signoff/drc_coverage
+# the locked outline of ddc_asap7, in um
+DRC_DIE_asap7 := 179.28 89.64
+
+.PHONY: drc-coverage
+drc-coverage:
+	mkdir -p $(DRC_COVERAGE_OUT)
+	$(MAKE) --no-print-directory -j5 $(foreach seed,$(DRC_SEEDS),drc-seed-$(seed))
+	$(PYTHON_EXE) flow/drc_windows.py --die $(DRC_DIE_asap7) \
+		$(foreach seed,$(DRC_SEEDS),--run $(seed) $(DRC_COVERAGE_OUT)/seed$(seed)/drc) \
+		--table $(DRC_COVERAGE_OUT)/drc_windows.txt
+
+drc-seed-%:
+	$(SIGNOFF) run signoff/ddc_asap7.toml --only drc --seed $* -j 3 --out $(DRC_COVERAGE_OUT)/seed$* \
+		> $(DRC_COVERAGE_OUT)/seed$*.log 2>&1 || { tail -5 $(DRC_COVERAGE_OUT)/seed$*.log; exit 1; }
+	@tail -1 $(DRC_COVERAGE_OUT)/seed$*.log
 
 # the routed layout pictures in runs/, from each kit's final DEF, with the grid's top layers and cell outlines left out
 .PHONY: pictures

@@ -1,7 +1,9 @@
 # hand-off views of one kit, collected from the views stage; HANDOFF_VIEWS= takes the views as they are built
 HANDOFF_VIEWS ?= $(VIEWS_STAMP)
 HANDOFF_OUT := build/handoff/$(KIT)
-HANDOFF_COMMIT := $(shell git describe --always --dirty 2>/dev/null)
+# the commit, marked -dirty when a tracked file differs from it; runs/signoff.csv is left out, since the
+# whole sign-off run of make signoff (--record) rewrites it before the hand-off is collected
+HANDOFF_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git status --porcelain --untracked-files=no -- . ':!runs/signoff.csv' 2>/dev/null | grep -q . && echo -dirty)
 RUN ?= $(HANDOFF_COMMIT)
 VIEWS_BUILT := $(FLOW_OUT)/views
 VIEWS_COMMITTED := views/$(KIT)

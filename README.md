@@ -30,7 +30,7 @@ Figures come from run release-1.0 on bb48991 (runs/release.rst, runs/README.rst)
 | clock-pin slew, typical | 60 ps / 150 ps | 39.9 ps | 100.8 ps | sign-off clocks |
 | global route overflow | none | 0 | 0 | global route stage |
 | detailed route violations | none | 0 | 0 | sign-off routing |
-| DRC | no marker (ASAP7: none beyond a stock block's classes) | 0 judged, 157 of 162 windows over 51 draws | 0 | sign-off drc; ASAP7 seeds in runs/drc_coverage.rst |
+| DRC | no marker (ASAP7: none beyond a stock block's classes) | 0 judged, all 162 windows over 15 draws | 0 | sign-off drc; ASAP7 `make drc-coverage`, run drc-coverage-1.0 on the release-1.0 layout (runs/drc_coverage.rst) |
 | LVS | match | pass (no deck: wiring traced to cell pins) | pass | sign-off lvs |
 | static IR drop | 2% / 3% | 1.30% | 0.15% | sign-off ir |
 | workload power | recorded | 28.10 mW | 136.3 mW | sign-off power |
@@ -44,6 +44,7 @@ Figures come from run release-1.0 on bb48991 (runs/release.rst, runs/README.rst)
 | scan flush, 8 chains of the final netlist | every bit | pass | pass | `make scan-flush` in `make signoff` |
 | committed views read back | pins, directions, arcs | pass | pass | `make views-check` in `make signoff` |
 | no unknown control output after reset | Icarus, four-state | pass | pass | `make four-state` |
+| surviving shift mutant changes no port value | proof | proved (RTL, ASAP7 wrappers) | same RTL | `make formal` (tb/README.rst), on 8a398f9 |
 
 The placed cell counts exceed the plan on both kits at every FIR length. The channel FIRs hold about 55% of each lane, so `FIR_TAPS` is 22, the shortest length that meets the specification's 48 dB alias rejection (runs/first_placement.rst). The locked ceilings (with the 1.5x synthesis allowance) are met.
 
@@ -53,9 +54,9 @@ Closed: specification, interface, design review table, integration notes and han
 
 Open, with what is known:
 
-- The ASAP7 DRC deck has judged 157 of the die's 162 windows over 51 draws of sign-off's drc check, all clean (runs/drc_coverage.rst). Five windows on the west and east edges, which hold the fewest wires and so are the least likely to be drawn, have not been judged. 15,234 markers in 18 rule classes that stock blocks also break are not judged. The kits' density rules are not run.
+- The ASAP7 DRC deck has judged every one of the die's 162 windows of the release-1.0 layout, all clean, over the 15 draws of `make drc-coverage` (runs/drc_coverage.rst). About 15,000 markers in 14 to 20 rule classes that stock blocks also break are not judged, and the kits' density rules are not run.
 - The ECO stage lays every signal wire again, because the detailed router does not read a routed database's own wires back faithfully (runs/eco.rst): an ECO costs one more detailed route (ASAP7 21 minutes at 8 threads, IHP 24 minutes at 4).
-- The gate bench that catches clock gates held open runs in sign-off's coverage and mutants checks only; a `--release` counts the design's own bench alone, which leaves control mutants at 90% (tb/README.rst). One mutant of the second draw (E1's shift loaded one edge late) survives, invisible at the ports.
+- The gate bench that catches clock gates held open runs in sign-off's coverage and mutants checks only; a `--release` counts the design's own bench alone, which leaves control mutants at 90% (tb/README.rst). One mutant of the second draw (E1's shift loaded one edge late) survives sign-off's mutation check; `make formal` proves that it changes no port value, which sign-off's own one-minute proof leaves undecided (tb/README.rst).
 - The ASAP7 grid has M8 only as a ring, not as horizontal straps between the M9 straps (runs/asap7_power_grid.rst).
 - Placed cells exceed the plan's estimate on both kits (above).
 - No clock-path transition limit is set in the SDC, so the own clock-slew check is not applicable; sign-off's clock check limits clock-pin slew.
@@ -69,11 +70,11 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model checks, `signoff run --only lock,design,bench,mutants` and `--only coverage` on both levels, the four-state Icarus check, the read-back of the committed views of both kits, the flow through global placement on both kits with the flow's own constraint, supply, floorplan and scan checks, and `signoff run --early` on both placed databases (19 minutes in a clean clone with an empty HOME on bb48991 and on 213fdb7).
+It runs the model checks, `signoff run --only lock,design,bench,mutants` and `--only coverage` on both levels, the four-state Icarus check, the proof of `make formal`, the read-back of the committed views of both kits, the flow through global placement on both kits with the flow's own constraint, supply, floorplan and scan checks, and `signoff run --early` on both placed databases (19 minutes in a clean clone with an empty HOME on bb48991 and on 213fdb7).
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and views, the ECO stage included (ASAP7 at 8 threads and IHP at 4, side by side), runs the whole sign-off of each with `--record`, then the own checks, the scan flush of both final netlists, the read-back of the committed views (`make KIT=asap7 views-check`, runs/views_check.rst), the hand-off folders and the four-state check; wall time per stage is in runs/make_signoff.rst (1 h 53 min in run release-1.0, set by the IHP side). `make signoff RUN=NAME` names the run in the hand-off manifests. Other targets: `make cases`, `make model-check`, `make bench`, `make KIT=asap7 synth floorplan place cts global_route detail_route fill eco final views` (and `KIT=sg13g2`), `make KIT=asap7 own-checks`, `make KIT=asap7 scan-flush`, `make four-state`, `make pictures`. The views stage writes the LEF, Liberty and SPEF for the slow, typical and fast corners, the final netlist and the SDC of each mode to build/flow/KIT/views/; `make KIT=asap7 handoff` collects them with the GDS and a manifest into build/handoff/KIT/, and `make KIT=asap7 views-commit` renews the LEF and Liberty committed under views/KIT/, which sign-off holds to the built ones.
+`make signoff` rebuilds both levels from a clean checkout to GDS and views, the ECO stage included (ASAP7 at 8 threads and IHP at 4, side by side), runs the whole sign-off of each with `--record`, then the own checks, the scan flush of both final netlists, the read-back of the committed views (`make KIT=asap7 views-check`, runs/views_check.rst), the hand-off folders, the four-state check, `make formal` and `make drc-coverage` (the ASAP7 DRC deck on every window, runs/drc_coverage.rst); wall time per stage is in runs/make_signoff.rst (1 h 53 min in run release-1.0, set by the IHP side). `make signoff RUN=NAME` names the run in the hand-off manifests. Other targets: `make cases`, `make model-check`, `make bench`, `make KIT=asap7 synth floorplan place cts global_route detail_route fill eco final views` (and `KIT=sg13g2`), `make KIT=asap7 own-checks`, `make KIT=asap7 scan-flush`, `make four-state`, `make formal`, `make drc-coverage`, `make pictures`. The views stage writes the LEF, Liberty and SPEF for the slow, typical and fast corners, the final netlist and the SDC of each mode to build/flow/KIT/views/; `make KIT=asap7 handoff` collects them with the GDS and a manifest into build/handoff/KIT/, and `make KIT=asap7 views-commit` renews the LEF and Liberty committed under views/KIT/, which sign-off holds to the built ones.
 
-Tools the project needs, all on the machine image: `signoff` (the project's sign-off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with numpy, and the ASAP7 and IHP SG13G2 kits with OpenROAD-flow-scripts' platform files. `.ci/run` installs the Debian and Python packages it uses.
+Tools the project needs, all on the machine image: `signoff` (the project's sign-off), Yosys with read_slang, SymbiYosys with ABC, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with numpy, and the ASAP7 and IHP SG13G2 kits with OpenROAD-flow-scripts' platform files. `.ci/run` installs the Debian and Python packages it uses.
 
 ## Layout of the repository
 
@@ -83,7 +84,7 @@ Tools the project needs, all on the machine image: `signoff` (the project's sign
 | rtl/ | RTL, one module per file; rtl/asap7/ and rtl/sg13g2/ hold the kit wrappers |
 | model/ | reference model, FIR design rule, case generator, alias check |
 | tests/cases/ | generated stimulus and expected outputs |
-| tests/scan/, tests/four_state/ | scan flush and four-state checks |
+| tests/scan/, tests/four_state/, tests/formal/ | scan flush, four-state check and the shift-mutant proof |
 | tb/ | top-level testbench |
 | constraints/ | SDC per kit and mode |
 | flow/ | synthesis and physical design scripts, make rules |

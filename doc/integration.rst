@@ -3,7 +3,7 @@ Integration notes
 
 The down-converter is delivered as one flat hard block for each kit, built from the same RTL (top module ``gnss_ddc``): level ``ddc_asap7`` on ASAP7 at 1.0 GHz and level ``ddc_sg13g2`` on IHP SG13G2 at 166 MHz. It has one clock, ``clk``, one reset, ``rst_n``, and no macros or memories. Its behaviour at the ports is given in the interface specification (*GNSS direct-RF down-converter interface*) and its design in the specification (*GNSS direct-RF down-converter specification*).
 
-The figures below are those of release 1.0 (run release-1.0, ``make signoff`` from a clean clone of bb48991, RTL 45f7a73), which ends in SIGNOFF PASS on both levels. Each table of figures names its run and the report that gave it. When a new layout is signed off, the tables are read again from the same reports.
+The figures below are those of release 1.0 (run release-1.0, ``make signoff`` from a clean clone of bb48991, RTL 45f7a73), which ends in SIGNOFF PASS on both levels. Release 1.1 (run release-1.1, commit 8a398f9) rebuilt every database with the same SHA-256 and gave the same figures, so each table holds for both. Each table of figures names its run and the report that gave it. When a new layout is signed off, the tables are read again from the same reports.
 
 
 Hand-off views
@@ -183,7 +183,7 @@ ECOs on the released database
 
 No ECO has been made on this block yet, and nothing in this section has been run. It is the procedure to follow, and its targets, files and sign-off configuration are written with the first ECO.
 
-The released RTL and flow scripts are never edited for an ECO, so that make still rebuilds the released database (build/flow/KIT/6_final.odb) at the commit that the hand-off manifest names. The ECO is a script that works on that database. Before it starts, the rebuilt database and GDS are compared with the SHA-256 that the released sign-off report lists (report.json, ``inputs``). Whether make reproduces the database byte for byte has not been tried.
+The released RTL and flow scripts are never edited for an ECO, so that make still rebuilds the released database (build/flow/KIT/6_final.odb) at the commit that the hand-off manifest names. The ECO is a script that works on that database. Before it starts, the rebuilt database is compared with the SHA-256 that the released sign-off report lists (report.json, ``inputs``). ``make signoff`` from clean clones reproduced every database byte for byte (runs eco-1, release-1.0 and release-1.1); the streamed GDS differed only in the dates in its headers, so a GDS is to be compared by its shapes (for example by a KLayout XOR), not by its SHA-256.
 
 An ECO has a short name (NAME below) and these files:
 

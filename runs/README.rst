@@ -258,6 +258,32 @@ judged markers. Cell counts include taps, ties, clock and repair buffers but not
      - 71,851
      - 0.017
      - release.rst
+   * - release-1.1
+     - ASAP7
+     - 45f7a73, flow 8a398f9
+     - ``make signoff`` from a clean clone, databases equal to release-1.0's; SIGNOFF PASS, ``--release`` PASS
+     - 0.039
+     - 0
+     - 0.012
+     - 0
+     - 0 / 0
+     - 9,593
+     - 60,403
+     - 0.013
+     - release.rst
+   * - release-1.1
+     - IHP
+     - 45f7a73, flow 8a398f9
+     - ``make signoff`` from a clean clone, databases equal to release-1.0's; SIGNOFF PASS, ``--release`` PASS
+     - 0.153
+     - 0
+     - 0.086
+     - 0
+     - 0 / 0
+     - 1,275,990
+     - 71,851
+     - 0.017
+     - release.rst
 
 ASAP7 leakage recovery
 ----------------------
@@ -291,11 +317,11 @@ of both modes.
      - +38.9
      - +12.2
 
-Other records: release.rst (release 1.0, its make signoff and release runs), eco.rst (the ECO stage and its
-failed route attempts), drc_coverage.rst (ASAP7 DRC windows judged over several draws), views_check.rst
+Other records: release.rst (releases 1.1 and 1.0, their make signoff and release runs), eco.rst (the ECO stage and its
+failed route attempts), drc_coverage.rst (ASAP7 DRC on every window, ``make drc-coverage``; drc_windows.txt is its table), views_check.rst
 (read-back of the committed views), rtl_freeze.rst (freeze commit and outline), make_signoff.rst (wall time per
 stage), clock_tree.rst and clock_tree_trial.rst (tree settings), asap7_power_grid.rst (grid, rail stacks and
 strap pitch), own_checks.rst, scan_flush.rst, four_state.rst, model_checks.rst and floorplan_check.rst.
 signoff.csv holds the main figures of the recorded whole runs (written by ``signoff run --record``, last by
-release-1.0), and ddc_asap7_route.png and ddc_sg13g2_route.png are the routed layouts of release-1.0 (``make
+release-1.1 with the same figures as release-1.0), and ddc_asap7_route.png and ddc_sg13g2_route.png are the routed layouts of release-1.0, the same as release-1.1's (``make
 pictures``, from flow/layout_picture.py).

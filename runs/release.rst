@@ -1,3 +1,84 @@
+Release 1.1
+===========
+
+Release 1.1 is commit 8a398f9 on the RTL frozen at 45f7a73. Its flow scripts are those of release 1.0; it adds
+``make formal`` (the proof that the surviving shift mutant changes no port value, tb/README.rst) and ``make
+drc-coverage`` (the ASAP7 DRC deck on every window, runs/drc_coverage.rst) to ``make signoff``, and the hand-off
+manifest no longer counts the sign-off run's own runs/signoff.csv as a change to the checkout. Its run,
+release-1.1, is one ``make signoff RUN=release-1.1`` in a clean clone of that commit with an empty ``build/``,
+which ended with exit status 0 after 7,995 s (runs/make_signoff.rst), followed in the same clone by ``signoff run
+signoff/ddc_asap7.toml --release`` and ``signoff run signoff/ddc_sg13g2.toml --release``, both at ``-j 4``.
+
+Every database of both kits, from synthesis to the final one, has the same SHA-256 as in run release-1.0, and
+the streamed GDS files differ only in their header dates (same length, 1,112 and 512 bytes differ). In the
+hand-off folders the LEF, Liberty, netlist and SDC files are identical to release-1.0's, and the SPEF files
+differ only in their ``*DATE`` line. The whole runs' figures equal release-1.0's but for
+the RTL simulation time, so runs/signoff.csv was written again unchanged, and the own checks give the same
+verdicts and figures.
+
+make signoff
+------------
+
+.. code-block:: text
+
+   SIGNOFF PASS ddc_asap7: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+   SIGNOFF PASS ddc_sg13g2: 29 passed; not applicable: frozen, macros, levels, faults, record
+   own checks asap7: clock_insertion, port_skew, utilization, vt_mix PASS; clock_slew NOT APPLICABLE
+   own checks sg13g2: clock_insertion, port_skew, utilization, topmetal2_spacing PASS; clock_slew NOT APPLICABLE
+   scan-flush: PASS asap7 8 chains, 1781 edges
+   views_check asap7: PASS
+   scan-flush: PASS sg13g2 8 chains, 1777 edges
+   views_check sg13g2: PASS
+   four-state: PASS
+   formal: shift_load prove PASS as expected
+   formal: shift_load stuck FAIL as expected
+   drc_windows: 162 of 162 windows judged, 0 not
+
+The 15 draws of ``make drc-coverage`` all passed, and their table of first draws is the one of runs/drc_windows.txt.
+The hand-off manifests in build/handoff/asap7/ and build/handoff/sg13g2/ name commit 8a398f9 (without
+``-dirty``) and run release-1.1.
+
+Release runs
+------------
+
+ASAP7, 914 s, and IHP, 1,012 s (the lines that carry a note or a time; every other check passed):
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  slack        30 of 30 items passed, 393 s
+   PASS  clocks       10 of 10 items passed, 550 s
+   PASS  coverage     3 of 3 items passed, 632 s
+   PASS  drc          3 of 3 items passed, 858 s
+           note: the deck ran on 36 of the die's 162 windows; --seed draws others
+           note: 15234 markers lie in 18 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 906 s
+           note: survivor 90 (control): rtl/lane_sequencer.sv:62: u_lane_e5.u_sequencer.gate_full stuck at 1
+           note: survivor 93 (control): rtl/lane_sequencer.sv:62: u_lane_e1.u_sequencer.gate_full stuck at 1
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ddc_asap7: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  antenna      1 of 1 items passed, 74 s
+   PASS  coverage     3 of 3 items passed, 490 s
+   PASS  slack        30 of 30 items passed, 678 s
+   PASS  drc          3 of 3 items passed, 699 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  clocks       10 of 10 items passed, 848 s
+   PASS  lvs          8 of 8 items passed, 890 s
+   PASS  mutants      2 of 2 items passed, 993 s
+           note: survivor 90 (control): rtl/lane_sequencer.sv:62: u_lane_e5.u_sequencer.gate_full stuck at 1
+           note: survivor 93 (control): rtl/lane_sequencer.sv:62: u_lane_e1.u_sequencer.gate_full stuck at 1
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ddc_sg13g2: 30 passed; not applicable: frozen, macros, levels, faults
+
+The release bars count the design's own bench alone, so the gate bench's catches of mutants 90 and 93 do not
+count, and control mutants stand at 90% against the 70% bar, as in release 1.0. The release run's ASAP7 DRC is
+the default draw; the whole die was judged by ``make drc-coverage`` in the same run. What neither release run
+judged is as for release 1.0 below, except that the ASAP7 windows are now all judged.
+
+
 Release 1.0
 ===========
 

@@ -31,8 +31,9 @@ $(ECO_SOURCE_STAMP):
 	$(PYTHON) eco/source.py --out $(ECO_SOURCE) $(foreach patch,$(ECO_PATCHES),--patch $(patch))
 	touch $@
 
-# the patched rtl through the release's own synthesis script
-$(ECO_SYNTH_STAMP): $(ECO_SOURCE_STAMP)
+# the patched rtl through the release's own synthesis script; the sources are an order-only prerequisite, since
+# the stamp's key holds the rtl's content and a change of the bench or model alone must not redo synthesis
+$(ECO_SYNTH_STAMP): | $(ECO_SOURCE_STAMP)
 	mkdir -p $(ECO_OUT)
 	rm -f $(ECO_OUT)/1_synth.*.stamp
 	$(call eco_timed,1_synth,$(ECO_ENV) yosys -q -l $(ECO_OUT)/1_synth.log -c flow/synth.tcl)
@@ -41,8 +42,14 @@ $(ECO_SYNTH_STAMP): $(ECO_SOURCE_STAMP)
 # the changed registers' cones copied into the released final database, placed, stitched and clocked, with the
 # changed nets' wires destroyed for routing; ECO_RELEASED holds the released 6_final.odb and 1_synth.v
 ECO_RELEASED ?= $(FLOW_OUT)
-ECO_NETLIST_SCRIPTS := $(ECO_DIR)/netlist.py $(ECO_DIR)/changed.py $(ECO_DIR)/edit.py $(ECO_DIR)/check.py
-ECO_NETLIST_HASH := $(call flow_hash,$(ECO_SYNTH_HASH),$(wildcard $(ECO_RELEASED)/6_final.odb $(ECO_RELEASED)/1_synth.v) $(ECO_NETLIST_SCRIPTS) $(FLOW_SETTINGS))
+# cut points (reuse.py): with "on", the patched cones take released nets that cec proves equal instead of copies of
+# their gates. Both kits copy every cone gate: the new loads on the released write decode cost setup at the
+# placement estimate of the repair stage (ASAP7 -101 ps with cut points against -8 ps without, IHP -0.338 ns
+# against +0.033 ns; runs/eco_sat_count.rst)
+ECO_REUSE_asap7 := off
+ECO_REUSE_sg13g2 := off
+ECO_NETLIST_SCRIPTS := $(ECO_DIR)/netlist.py $(ECO_DIR)/changed.py $(ECO_DIR)/reuse.py $(ECO_DIR)/edit.py $(ECO_DIR)/check.py
+ECO_NETLIST_HASH := $(call flow_hash,$(ECO_SYNTH_HASH)$(if $(filter off,$(ECO_REUSE_$(KIT))), reuse-off),$(wildcard $(ECO_RELEASED)/6_final.odb $(ECO_RELEASED)/1_synth.v) $(ECO_NETLIST_SCRIPTS) $(FLOW_SETTINGS))
 ECO_NETLIST_STAMP := $(ECO_OUT)/5_1_eco_netlist.$(ECO_NETLIST_HASH).stamp
 ECO_PYTHON_OPENROAD := openroad -python -exit -no_init -threads $(THREADS)
 
@@ -54,8 +61,13 @@ $(ECO_NETLIST_STAMP): $(ECO_SYNTH_STAMP) $(if $(filter $(FLOW_OUT),$(ECO_RELEASE
 	rm -f $(ECO_OUT)/5_1_eco_netlist.*.stamp
 	$(call eco_timed,5_1_eco_registers,$(PYTHON) $(ECO_DIR)/changed.py --kit $(KIT) --released $(ECO_RELEASED)/1_synth.v \
 		--changed $(ECO_OUT)/1_synth.v --out $(ECO_OUT)/5_1_eco_netlist.registers --folder $(ECO_OUT))
+	mkdir -p $(ECO_OUT)/reuse
+	$(if $(filter off,$(ECO_REUSE_$(KIT))),echo "# cut points off for $(KIT): every gate of the changed cones is copied" \
+		> $(ECO_OUT)/5_1_eco_netlist.reuse,$(call eco_timed,5_1_eco_reuse,$(PYTHON) $(ECO_DIR)/reuse.py --kit $(KIT) \
+		--released $(ECO_RELEASED)/1_synth.v --changed $(ECO_OUT)/1_synth.v --registers $(ECO_OUT)/5_1_eco_netlist.registers \
+		--out $(ECO_OUT)/5_1_eco_netlist.reuse --folder $(ECO_OUT)/reuse))
 	$(call eco_timed,5_1_eco_netlist,$(ECO_PYTHON_OPENROAD) $(ECO_DIR)/edit.py --kit $(KIT) --released $(ECO_RELEASED)/6_final.odb \
-		--netlist $(ECO_OUT)/1_synth.v --changed $(ECO_OUT)/5_1_eco_netlist.registers --out $(ECO_OUT) \
+		--netlist $(ECO_OUT)/1_synth.v --changed $(ECO_OUT)/5_1_eco_netlist.registers --reuse $(ECO_OUT)/5_1_eco_netlist.reuse --out $(ECO_OUT) \
 		> $(ECO_OUT)/5_1_eco_netlist.log 2>&1 || { tail -20 $(ECO_OUT)/5_1_eco_netlist.log; false; })
 	$(call eco_timed,5_1_eco_check,{ $(ECO_PYTHON_OPENROAD) $(ECO_DIR)/check.py --kit $(KIT) --released $(ECO_RELEASED)/6_final.odb \
 		--eco $(ECO_OUT)/5_1_eco_netlist.odb --chains $(ECO_OUT)/5_1_eco_netlist.chains --nets $(ECO_OUT)/5_1_eco_netlist.nets \

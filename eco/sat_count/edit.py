@@ -52,6 +52,7 @@ def main():
     parser.add_argument("--released", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--changed", required=True)
+    parser.add_argument("--reuse", required=True, help="reuse.py's released nets that the cones may take")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -137,6 +138,23 @@ def main():
         new_insts.append(inst)
     report.append(f"flops added: {len(added)}")
 
+    # cut points: nets of the patched cones that cec proved equal to a released gate's output (reuse.py); the
+    # copy stops there and takes the released net, where the database still has that gate
+    reuse = {}
+    for line in open(args.reuse):
+        fields = line.split()
+        if fields and fields[0] == "reuse":
+            reuse[fields[1]] = (fields[2], fields[3])
+    reused = set()
+
+    def released_output(net):
+        gate, pin = reuse[net]
+        inst = block.findInst(gate)
+        if inst is None or inst.getName() not in released_status:
+            return None
+        iterm = inst.findITerm(pin)
+        return iterm.getNet() if iterm is not None else None
+
     # cone copy: gates get new names, leaves join the released nets
     copied = {}
     constant_loads = []
@@ -144,6 +162,11 @@ def main():
     def leaf_net(net):
         if net in ("1'b0", "1'b1"):
             return ("const", int(net[-1]))
+        if net in reuse:
+            found = released_output(net)
+            if found is not None:
+                reused.add(net)
+                return ("net", found)
         found = graph.driver.get(net)
         if found is None:
             if net not in graph.netlist.inputs:
@@ -237,6 +260,7 @@ def main():
             connect(iterm, source.pins[pin])
             rewired += 1
     report.append(f"register pins given a new cone: {rewired}")
+    report.append(f"released nets taken as cut points: {len(reused)} of {len(reuse)} proved equal")
     gate_count = len(new_insts) - len(added)
     report.append(f"cone gates copied: {gate_count}")
 

@@ -13,18 +13,23 @@
  
    logic [31:0] scratch;
    logic [17:0] sat_flags;
-@@ -36,6 +39,10 @@
+@@ -36,6 +39,15 @@
    logic [2:0]  status_write;
    logic [17:0] sat_clear;
  
 +  logic [15:0] sat_count [3];
++  logic [11:0] sat_count_full;
++  logic [2:0]  sat_count_clear;
++  logic [2:0]  sat_count_event;
++  logic [11:0] count_step;
++  logic [15:0] count_view [3];
 +  logic [2:0]  count_event;
 +  logic [2:0]  count_clear;
 +
    logic [31:0] config_word [3];
    logic [31:0] status_word [3];
  
-@@ -99,6 +106,30 @@
+@@ -99,6 +111,63 @@
      end
    end
  
@@ -38,15 +43,48 @@
 +    end
 +  end
 +
++  // The clear comes from the write decode late in the cycle, so it is taken into a register of its own
++  // (sat_count_clear) together with that edge's event (sat_count_event); until the next edge the count reads as
++  // that event alone, and at the next edge the count register restarts from that event plus the new one. A read
++  // therefore sees the count that the interface defines at every edge, while the clear drives one flop per band
++  // and no count bit.
++  //
++  // Each count steps a nibble at a time: a nibble steps on an event while the count is below 0xFFFF and every
++  // nibble under it is 0xF. sat_count_full[4 * band + nibble] is a register that equals "that nibble of the
++  // band's count register is 0xF" at every edge: 0 after reset and after a restart, and at each step of its
++  // nibble whether the nibble was 0xE. No path then holds more than one nibble's carry, however synthesis maps
++  // the logic; as one 16-bit increment, the release's synthesis script mapped the carry as a ripple of about 20
++  // gates, which missed the 6.024 ns clock on IHP by 2.2 ns.
++  always_comb begin
++    for (int band = 0; band < 3; band++) begin
++      for (int nibble = 0; nibble < 4; nibble++) begin
++        count_step[4 * band + nibble] = count_event[band] && !(&sat_count_full[4 * band +: 4])
++            && ((sat_count_full[4 * band +: 4] | ~((4'd1 << nibble) - 4'd1)) == 4'hF);
++      end
++      count_view[band] = sat_count_clear[band] ? {15'd0, sat_count_event[band]} : sat_count[band];
++    end
++  end
++
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      for (int band = 0; band < 3; band++) sat_count[band] <= '0;
++      sat_count_full <= '0;
++      sat_count_clear <= '0;
++      sat_count_event <= '0;
 +    end else begin
++      sat_count_clear <= count_clear;
++      sat_count_event <= count_event;
 +      for (int band = 0; band < 3; band++) begin
-+        if (count_clear[band]) begin
-+          sat_count[band] <= {15'd0, count_event[band]};
-+        end else if (count_event[band] && sat_count[band] != 16'hFFFF) begin
-+          sat_count[band] <= sat_count[band] + 16'd1;
++        if (sat_count_clear[band]) begin
++          sat_count[band] <= {14'd0, sat_count_event[band] & count_event[band], sat_count_event[band] ^ count_event[band]};
++          sat_count_full[4 * band +: 4] <= 4'd0;
++        end else begin
++          for (int nibble = 0; nibble < 4; nibble++) begin
++            if (count_step[4 * band + nibble]) begin
++              sat_count[band][4 * nibble +: 4] <= sat_count[band][4 * nibble +: 4] + 4'd1;
++              sat_count_full[4 * band + nibble] <= sat_count[band][4 * nibble +: 4] == 4'hE;
++            end
++          end
 +        end
 +      end
 +    end
@@ -55,20 +93,20 @@
    // read view
    // band_live is read straight from the lane's own register, with no capture
    // flop here, so that a read sees the band live from its first live edge.
-@@ -125,6 +156,18 @@
+@@ -125,6 +194,18 @@
        ADDRESS_E5_STATUS: read_data = status_word[1];
        ADDRESS_E6_CONFIG: read_data = config_word[2];
        ADDRESS_E6_STATUS: read_data = status_word[2];
 +      ADDRESS_E1_SAT_COUNT: begin
-+        read_data = {16'd0, sat_count[0]};
++        read_data = {16'd0, count_view[0]};
 +        lookup_read_only = 1'b1;
 +      end
 +      ADDRESS_E5_SAT_COUNT: begin
-+        read_data = {16'd0, sat_count[1]};
++        read_data = {16'd0, count_view[1]};
 +        lookup_read_only = 1'b1;
 +      end
 +      ADDRESS_E6_SAT_COUNT: begin
-+        read_data = {16'd0, sat_count[2]};
++        read_data = {16'd0, count_view[2]};
 +        lookup_read_only = 1'b1;
 +      end
        default: lookup_mapped = 1'b0;

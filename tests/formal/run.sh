@@ -32,13 +32,22 @@ run() {
 run shift_load prove PASS
 run shift_load stuck FAIL
 
-# the stuck copy lets the count pass 0xFFFF; its path is fixed in sat_count.sby
+# the stuck copy takes the count's stop (all four nibbles 0xF) as never true, so the count passes 0xFFFF;
+# its path is fixed in sat_count.sby
 REGS=$ROOT/build/eco/sat_count/source/rtl/ddc_regs.sv
 STUCK=$ROOT/build/formal/sat_count_stuck_regs.sv
 [ -f "$REGS" ] || fail "sat_count: $REGS not found (make eco-source)"
 mkdir -p "$ROOT/build/formal" || fail "cannot create $ROOT/build/formal"
-sed "s/sat_count\[band\] != 16'hFFFF/1'b1/" "$REGS" > "$STUCK" || fail "sat_count: cannot write $STUCK"
+sed 's/!(&sat_count_full\[4 \* band +: 4\])/1'"'"'b1/' "$REGS" > "$STUCK" || fail "sat_count: cannot write $STUCK"
 cmp -s "$REGS" "$STUCK" && fail "sat_count: the stop condition was not found in $REGS"
+# the flag copy is sign-off's mutant 101 of the default draw on release 1.2: the condition of the load of E5's
+# third nibble flag (index 6) inverted, in the flag's logic alone; the bench, whose counts stay far below
+# 0xE00, cannot tell it from the block
+FLAG=$ROOT/build/formal/sat_count_flag_regs.sv
+sed 's/^\( *\)\(sat_count_full\[4 \* band + nibble\] <= .*\)$/\1end\n\1if ((4 * band + nibble == 6) ? !count_step[4 * band + nibble] : count_step[4 * band + nibble]) begin\n\1  \2/' \
+  "$REGS" > "$FLAG" || fail "sat_count: cannot write $FLAG"
+cmp -s "$REGS" "$FLAG" && fail "sat_count: the nibble flag's load was not found in $REGS"
 run sat_count prove PASS
 run sat_count stuck FAIL
+run sat_count flag FAIL
 echo "formal: PASS"

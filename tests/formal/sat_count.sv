@@ -115,3 +115,44 @@ module sat_count_proof (
   end
 
 endmodule
+
+// Each count keeps a register per nibble that equals "the nibble is 0xF" (sat_count_full). Bound into the block,
+// this checker takes that as the start state's only constraint and asserts that it holds at every edge after,
+// so the proof covers every state that reset reaches (reset clears counts and flags alike) and the count at
+// 0xFFFF is reached at the first edge. From a start state without the constraint the proof fails at its third
+// edge (a count at 0xFFFF with a flag clear steps on), and from a reset alone the stuck copy's 0xFFFF lies
+// 65,535 events deep, beyond the engine's reach.
+module sat_count_flags (
+  input wire        clk,
+  input wire [11:0] full,
+  input wire [15:0] count0,
+  input wire [15:0] count1,
+  input wire [15:0] count2
+);
+
+  reg started = 1'b0;
+  always @(posedge clk) started <= 1'b1;
+
+  wire [47:0] counts = {count2, count1, count0};
+  wire [11:0] nibble_full;
+  for (genvar index = 0; index < 12; index++) begin : g_nibble
+    assign nibble_full[index] = &counts[4 * index +: 4];
+  end
+
+  always @(*) begin
+    if (!started) begin
+      assume (full == nibble_full);
+    end else begin
+      assert (full == nibble_full);
+    end
+  end
+
+endmodule
+
+bind ddc_regs sat_count_flags u_flags (
+  .clk    (clk),
+  .full   (sat_count_full),
+  .count0 (sat_count[0]),
+  .count1 (sat_count[1]),
+  .count2 (sat_count[2])
+);

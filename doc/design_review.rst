@@ -66,9 +66,10 @@ C1     serious   Routing only the changed nets on the released     The held-wire
                  databases broke untouched nets or crashed in      special wiring in a scratch session read from     the router's violations and the frozen check's
                  the release's own ECO stage, and a full re-lay    the DEF, the changed nets are routed, and their   ``nets_rerouted``; the ECO levels' goal on
                  fails a rerouted-net bound.                       wires are spliced into the database.              ``nets_rerouted``
-C2     serious   48 counter flops appended to the nearest chains   Six new flops in each of the eight chains,        the floorplan and scan check of the ECO levels;
+C2     serious   48 counter flops appended to the nearest chains   The new flops spread over the eight chains,       the floorplan and scan check of the ECO levels;
                  give a spread of 25 flops and a detour to the     each group where its chain passes nearest the     ``make eco-scan-flush`` with the renewed chain
-                 north strip and back.                             new flops.                                        list
+                 north strip and back.                             new flops, lengths within one (66 new flops:      list
+                                                                   eight or nine to a chain).
 C3     serious   IHP leaves hold at most 8 sinks, and new leaf     New flops on ungated leaves with room; new leaf   sign-off's electrical, clocks and frozen checks
                  buffers fail a frozen clock tree that excepts     buffers from an ungated parent with a free        and the own insertion and port-skew checks on
                  only flops.                                       slot, listed as frozen exceptions.                the IHP ECO layout
@@ -78,8 +79,8 @@ C5     minor     A read followed at once by a clearing write       A count cover
                  loses the events counted at the two edges in      read; the interface gives the read-then-clear     and clears back to back from each word phase
                  between.                                          outcome.                                          while E6 saturates, against the model
 C6     minor     The bench's saturation run reaches about 6,500    A proof on the register block of the stop at      ``make formal`` (sat_count prove, and its stuck
-                 events, so a count that wraps instead of          0xFFFF, of a clear with an event and of reset.    variant that must fail), in CI and make signoff
-                 stopping passes every run.
+                 events, so a count that wraps instead of          0xFFFF, of a clear with an event and of reset.    and flag copies that must fail), in CI and make
+                 stopping passes every run.                                                                          signoff
 C7     minor     IHP ``scan_replace`` crashes once the grid        New flops are created as the kit's scan flop on   the scan-flop count of the floorplan and scan
                  exists.                                           both kits, scan enable on ``scan_en``, IHP        check on the IHP ECO database
                                                                    reset ties shared within the fanout limit.

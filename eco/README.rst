@@ -14,10 +14,14 @@ Release 1.2: three read-only output-saturation counts (E1_SAT_COUNT to E6_SAT_CO
 stage                       script                 action
 ==========================  =====================  ==========================================================================
 1_synth                     flow/synth.tcl         the patched copy through the release's synthesis script
-5_1_eco_netlist             changed.py, edit.py,   registers whose next state changed (cone comparison, random simulation and
-                            check.py               ABC cec), their fan-in cones copied into the released database, dead gates
-                                                   removed, new scan flops placed beside the register block, stitched six to
-                                                   a chain, clocked on ungated leaves; wires of changed nets destroyed
+5_1_eco_netlist             changed.py, reuse.py,  registers whose next state changed (cone comparison, random simulation and
+                            edit.py, check.py      ABC cec), their fan-in cones copied into the released database, dead gates
+                                                   removed, new scan flops placed beside the register block, stitched where
+                                                   each chain passes nearest with lengths kept within one, clocked on ungated
+                                                   leaves; wires of changed nets destroyed. reuse.py lists the nets of the
+                                                   patched cones that cec proves equal to released nets (cut points); the
+                                                   switch ECO_REUSE_KIT in eco/eco.mk is off on both kits, since the new
+                                                   loads on the released write decode cost setup
 5_2_eco_repair              repair.tcl             setup on placement estimates, new cells and changed nets only
 5_3_eco_route               route.py,              the changed nets routed in a scratch session from the DEF with every other
                             route_splice.py        net held as special wiring, and their wires spliced into the database

@@ -75,15 +75,16 @@ $(ECO_NETLIST_STAMP): $(ECO_SYNTH_STAMP) $(if $(filter $(FLOW_OUT),$(ECO_RELEASE
 	touch $@
 
 # after the netlist stage: setup repair on placement estimates, the held-wire route of every net without wires,
-# setup and hold repair on extracted parasitics, the held-wire route of the nets that it changed, and fill; each
-# stage is keyed by the stage before it and by its own scripts
+# setup and hold repair on extracted parasitics, the held-wire route of the nets that it changed, and fill, which
+# on ASAP7 first swaps cells of the last setup misses to a faster Vt on parasitics extracted from the routed
+# layout; each stage is keyed by the stage before it and by its own scripts
 ECO_STAGE_ENV = $(ECO_ENV) ECO_STAGE=$(1) ECO_FROM=$(2)
 ECO_ROUTE_SCRIPTS := $(addprefix $(ECO_DIR)/,route_clear.py route_rounds.py route.py route_splice.py route_wires.py)
 ECO_REPAIR_HASH := $(call flow_hash,$(ECO_NETLIST_HASH),$(ECO_DIR)/repair.tcl)
 ECO_ROUTE_HASH := $(call flow_hash,$(ECO_REPAIR_HASH),$(ECO_ROUTE_SCRIPTS))
 ECO_REPAIR_EXTRACTED_HASH := $(call flow_hash,$(ECO_ROUTE_HASH),$(ECO_DIR)/repair.tcl $(ECO_DIR)/extract.tcl)
 ECO_ROUTE_REPAIR_HASH := $(call flow_hash,$(ECO_REPAIR_EXTRACTED_HASH),$(ECO_ROUTE_SCRIPTS))
-ECO_FILL_HASH := $(call flow_hash,$(ECO_ROUTE_REPAIR_HASH),$(ECO_DIR)/fill.tcl $(ECO_DIR)/route_compare.py)
+ECO_FILL_HASH := $(call flow_hash,$(ECO_ROUTE_REPAIR_HASH),$(ECO_DIR)/fill.tcl $(ECO_DIR)/extract.tcl $(ECO_DIR)/route_compare.py)
 ECO_FINAL_HASH := $(call flow_hash,$(ECO_FILL_HASH),flow/final.tcl)
 ECO_VIEWS_HASH := $(call flow_hash,$(ECO_FINAL_HASH) $(VIEW_MODES),flow/views.tcl flow/views_sdc.tcl)
 
@@ -153,6 +154,8 @@ $(ECO_FILL_STAMP): $(ECO_ROUTE_REPAIR_STAMP)
 	$(call eco_timed,5_6_eco_compare,$(ECO_ENV) $(ECO_PYTHON_OPENROAD) $(ECO_DIR)/route_compare.py \
 		--reference $(ECO_RELEASED)/6_final.odb --result $(ECO_OUT)/5_5_eco_route.odb --nets $(ECO_OUT)/5_6_eco_fill.routed \
 		--report $(ECO_OUT)/5_6_eco_compare.txt > $(ECO_OUT)/5_6_eco_compare.log 2>&1 || { tail -5 $(ECO_OUT)/5_6_eco_compare.log; false; })
+	$(if $(filter asap7,$(KIT)),$(call eco_timed,5_6_eco_extract,$(call ECO_STAGE_ENV,5_6_eco_fill,5_5_eco_route) \
+		$(OPENROAD) -log $(ECO_OUT)/5_6_eco_extract.log $(ECO_DIR)/extract.tcl))
 	$(call eco_timed,5_6_eco_fill,$(call ECO_STAGE_ENV,5_6_eco_fill,5_5_eco_route) \
 		$(OPENROAD) -log $(ECO_OUT)/5_6_eco_fill.log $(ECO_DIR)/fill.tcl)
 	touch $@

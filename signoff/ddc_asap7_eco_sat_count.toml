@@ -13,12 +13,12 @@ start = "build/flow/asap7/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
 reason = """the ECO removes the released gates whose only loads were the replaced fan-in cones (make eco-netlist lists \
-them in 5_1_eco_netlist.removed) and hangs the 48 new count flops \
-on the clock tree"""
+them in 5_1_eco_netlist.removed) and hangs its 66 new flops (48 count bits, 12 nibble flags, 3 registered \
+clears and 3 registered events) and its new leaf buffers (5_1_eco_netlist.log) on the clock tree"""
 except = [
-  # new count flops
-  "u_control.u_regs.sat_count*",
-  # released gates that drove only replaced cones
+  # new flops and new leaf buffers
+  "u_control.u_regs.sat_count*", "eco_sat_count_clock_leaf_*",
+  # released gates that drove only replaced cones (eco/sat_count/frozen.py, 5_1_eco_netlist.removed)
   "_71597_", "_71643_", "_71646_", "_71647_", "_96929_", "_96930_", "_96931_", "_96932_", "_96933_", "_96934_",
   "_96935_", "_96936_", "_96937_", "_96940_", "_96941_", "_96943_", "_96944_", "_96945_", "_96946_", "_96947_",
   "_96948_", "_96949_", "_96950_", "_96951_", "_96952_", "_96953_", "_96954_", "_96955_", "_96956_", "_96957_",
@@ -33,8 +33,10 @@ except = [
   "_97074_", "_97075_", "_97076_", "_97077_", "_97078_", "_97079_", "_97080_", "_97081_", "_97129_", "_97130_",
   "_97131_", "_97132_", "_97133_", "_97134_", "_97135_", "_97136_", "_97137_", "_97138_", "_97139_", "_97180_",
   "_97181_", "_97202_", "_97203_", "_97204_", "_97205_", "_98471_", "_98472_", "_98474_", "_98475_",
+  # end of the released gates
 ]
 
+# nets_rerouted goal (eco/sat_count/frozen.py)
 # no released cell moves, and only the nets that the ECO's two route stages were given get new wires (the nets
 # whose pins the netlist stage and the two repairs changed, the released nets whose M1 to M2 wiring lay over a
 # new cell or beside its pins, and the held nets that a route fault named: 5_6_eco_fill.routed, 1,371), besides
@@ -46,6 +48,7 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 1510
+# end of the nets_rerouted goal
 
 [[mode]]
 name = "func"

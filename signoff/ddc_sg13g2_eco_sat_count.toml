@@ -13,12 +13,12 @@ start = "build/flow/sg13g2/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopVia2", "TopMetal2"]
 reason = """the ECO removes the released gates whose only loads were the replaced fan-in cones (make eco-netlist lists \
-them in 5_1_eco_netlist.removed) and hangs the 48 new count flops and five new leaf buffers \
-on the clock tree"""
+them in 5_1_eco_netlist.removed) and hangs its 66 new flops (48 count bits, 12 nibble flags, 3 registered \
+clears and 3 registered events) and its new leaf buffers (5_1_eco_netlist.log) on the clock tree"""
 except = [
-  # new count flops and new leaf buffers
+  # new flops and new leaf buffers
   "u_control.u_regs.sat_count*", "eco_sat_count_clock_leaf_*",
-  # released gates that drove only replaced cones
+  # released gates that drove only replaced cones (eco/sat_count/frozen.py, 5_1_eco_netlist.removed)
   "_228310_", "_228312_", "_228333_", "_228335_", "_234864_", "_234866_", "_234868_", "_234870_", "_234872_",
   "_234874_", "_234876_", "_234878_", "_234880_", "_234882_", "_234884_", "_234886_", "_234888_", "_234889_",
   "_234891_", "_234894_", "_234897_", "_234899_", "_234904_", "_234905_", "_234909_", "_234910_", "_234912_",
@@ -35,8 +35,10 @@ except = [
   "_235179_", "_235180_", "_235182_", "_235183_", "_235261_", "_235263_", "_235265_", "_235267_", "_235269_",
   "_235271_", "_235273_", "_235343_", "_235345_", "_235369_", "_235371_", "_235375_", "_235763_", "_235765_",
   "_235766_", "place3604", "place3607", "place3611", "place3624", "place3655", "place3656",
+  # end of the released gates
 ]
 
+# nets_rerouted goal (eco/sat_count/frozen.py)
 # no released cell moves, and only the nets that the ECO's two route stages were given get new wires (the nets
 # whose pins the netlist stage and the two repairs changed, the released nets whose Metal1 to Metal2 wiring lay
 # over a new cell or beside its pins, and the held nets that a route fault named: 5_6_eco_fill.routed, 1,482),
@@ -48,6 +50,7 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 1624
+# end of the nets_rerouted goal
 
 [[mode]]
 name = "func"

@@ -38,16 +38,16 @@ except = [
 
 # nets_rerouted goal (eco/sat_count/frozen.py)
 # no released cell moves, and only the nets that the ECO's two route stages were given get new wires (the nets
-# whose pins the netlist stage and the two repairs changed, the released nets whose M1 to M2 wiring lay over a
-# new cell or beside its pins, and the held nets that a route fault named: 5_6_eco_fill.routed, 1,371), besides
-# the 139 nets that went with the removed gates, which the frozen check counts as rerouted
+# whose pins the netlist stage and the two repairs changed, the released nets whose pin-layer wiring lay over a
+# new cell or beside its pins, and the held nets that a route fault named: 5_6_eco_fill.routed, 1,636),
+# besides the 139 nets that went with the removed gates, which the frozen check counts as rerouted
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1510
+max = 1775
 # end of the nets_rerouted goal
 
 [[mode]]

@@ -286,7 +286,7 @@ judged markers. Cell counts include taps, ties, clock and repair buffers but not
      - release.rst
    * - eco-sat-count-asap7-2
      - ASAP7
-     - 45f7a73 with the sat_count patch, stages of 45ef63b
+     - 45f7a73 with the first sat_count patch (one 16-bit increment), stages of 45ef63b
      - ECO sat_count on release-1.1's database, routed held-wire; SIGNOFF PASS
      - 0.027
      - 0
@@ -299,7 +299,7 @@ judged markers. Cell counts include taps, ties, clock and repair buffers but not
      - eco_sat_count.rst
    * - eco-sat-count-ihp-1
      - IHP
-     - 45f7a73 with the sat_count patch, stages of d253bc4
+     - 45f7a73 with the first sat_count patch (one 16-bit increment), stages of d253bc4
      - ECO sat_count on release-1.1's database, routed held-wire; SIGNOFF OPEN on slack (eco-sat-count-ihp-2)
      - -2.203
      - -50.5
@@ -309,6 +309,22 @@ judged markers. Cell counts include taps, ties, clock and repair buffers but not
      - 1,285,306
      - 72,442
      - 0.018
+     - eco_sat_count.rst
+   * - eco-sat-count-asap7-4
+     - ASAP7
+     - 45f7a73 with the sat_count patch of 205098a (nibble counts, registered clear), stages of 205098a and
+       ac0a079, configuration and views of cfa394a
+     - ECO sat_count on release-1.1's database, routed held-wire, Vt swaps in the fill stage; SIGNOFF PASS
+       (eco-sat-count-asap7-3 on the same layout had failed only ``rebuilt``, the committed views being those of
+       the first patch)
+     - 0.037
+     - 0
+     - 0.010
+     - --
+     - 0 / 0
+     - 9,665
+     - 60,989
+     - 0.013
      - eco_sat_count.rst
 
 ASAP7 leakage recovery

@@ -326,6 +326,21 @@ judged markers. Cell counts include taps, ties, clock and repair buffers but not
      - 60,989
      - 0.013
      - eco_sat_count.rst
+   * - eco-sat-count-ihp-3
+     - IHP
+     - 45f7a73 with the sat_count patch of 205098a (nibble counts, registered clear), stages of 205098a and
+       ac0a079, configuration and views of 3654020
+     - ECO sat_count on release-1.1's database, routed held-wire; SIGNOFF OPEN on slack (the copied write decode
+       and read mux)
+     - -0.986
+     - -14.9
+     - 0.093
+     - --
+     - 0 / 0
+     - 1,287,014
+     - 72,601
+     - 0.018
+     - eco_sat_count.rst
 
 ASAP7 leakage recovery
 ----------------------

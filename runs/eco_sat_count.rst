@@ -5,46 +5,99 @@ Release 1.2 adds the three output-saturation counts (E1_SAT_COUNT to E6_SAT_COUN
 revision 0x02 to the release 1.1 layouts of both kits, as an ECO on the released final databases
 (eco/sat_count/, stages in eco/README.rst). The runs below were made in the working checkout at the commits
 named, with build/flow/KIT/ holding the release 1.1 databases, whose SHA-256 equal run release-1.1's
-(``make release-check``).
+(``make release-check``). Each ECO run starts again from those databases.
 
 The patch
 ---------
 
-The RTL patch changes ddc_regs alone (44 lines added, one changed). Synthesis of the patched copy with the release's
-script gives the netlists that sign-off's equivalence check compares against. The netlist stage compares
-every register's fan-in cone in the two netlists: 3,305 ASAP7 and 4,490 IHP registers were proved unchanged
-by ABC's ``cec``, six of them only there (random simulation of 4,096 patterns had not told them apart).
+The RTL patch changes ddc_regs alone (78 lines added, one changed). Each count steps a nibble at a time, with a
+register per nibble (``sat_count_full``) that always equals "the nibble is 0xF", so that no path holds more than
+one nibble's carry; and the clear of ``sat_out`` loads one register per band (``sat_count_clear``, with the
+event of its edge in ``sat_count_event``), so that the late write decode drives three flip-flops and no count
+bit. Until the edge after a clear the count reads as that clear's own event, and at that edge the count
+register restarts from it; a read therefore sees the count that the interface defines at every edge, which
+``make formal`` proves at the block's read port. That makes 66 new flip-flops: 48 count bits, 12 nibble flags,
+3 clears and 3 events.
+
+Synthesis of the patched copy with the release's script gives the netlists that sign-off's equivalence check
+compares against. The netlist stage compares every register's fan-in cone in the two netlists; on ASAP7
+3,189 and on IHP 4,522 registers were proved unchanged by ABC's ``cec``.
 
 =========================================================  ==============  ==============
 netlist stage (make eco-netlist)                           ASAP7           IHP
 =========================================================  ==============  ==============
-registers with a new fan-in cone                           88              88
-of them new (the three counts)                             48              48
-gates copied from the patched netlist                      443             520
-tie cells added                                            0               6
+registers with a new fan-in cone                           106             106
+of them new                                                66              66
+gates copied from the patched netlist                      515             648
+tie cells added                                            0               9
 released gates removed (drove only replaced cones)         139             142
-new leaf buffers                                           none            5
-clock leaves that took new flip-flops                      9               6
-``scan_en`` nets that took new flip-flops                  14              23
+new leaf buffers                                           1               7
+clock leaves that took new flip-flops                      11              8
+``scan_en`` nets that took new flip-flops                  17              35
 chain lengths before and after                             1268/1269,      1264/1265,
-                                                           1274/1275       1270/1271
-nets whose pins changed                                    723             824
+                                                           1276/1277       1272/1273
+nets whose pins changed                                    821             992
 =========================================================  ==============  ==============
 
 The 40 released registers with a new cone are the packet decoder's ``header_mapped`` and
 ``header_read_only`` and the response path's ``entry_value``, ``entry_status[8:9]`` and ``entry_has_value``
 of both entries, which see the new read data and the new read-only decode. The copied cones hold their whole
-decode, so that more gates come in than go out. On IHP no leaf within 33 um of the new flip-flops (the 90th
-percentile of the released leaves' reach) had room under the fanout limit of 8, and five ``sg13g2_buf_16``
-leaf buffers hang from ungated parent nets with a free slot (``clknet_5_23_0_clk_regs``,
-``clknet_5_24_0_clk_regs``, ``clknet_5_26_0_clk_regs``); they are exceptions of the frozen clock tree.
-ASAP7's new flip-flops went on released leaves, four of which now carry 31 loads, as many as the most
-loaded released leaf. Every new cell starts at RVT on ASAP7.
+decode, so that more gates come in than go out. Where no released leaf within reach of a new flip-flop (the
+90th percentile of the released leaves' span, 9.8 um on ASAP7 and 33.3 um on IHP) has room under the fanout
+limit (31 loads, the most loaded released leaf, on ASAP7; Liberty's 8 on IHP), a new leaf buffer hangs from an
+ungated net that already drives leaf buffers: one ``BUFx24_ASAP7_75t_L`` for one flip-flop on ASAP7
+(``clknet_2_3__leaf_clk_regs``) and seven ``sg13g2_buf_16`` on IHP. They are exceptions of the frozen clock
+tree. Every new cell starts at RVT on ASAP7.
+
+Count logic: three forms
+------------------------
+
+The first patch (the records of f142c0c) counted with one 16-bit increment and cleared the count bits from the
+write decode directly. The release's synthesis script (ABC's area script under a 6.024 ns target on IHP) maps
+that increment and the stop at 0xFFFF as a ripple of about 20 NAND and NOR gates, and IHP missed setup at the
+slow corner by 2.203 ns (run eco-sat-count-ihp-2; ASAP7 run eco-sat-count-asap7-2 passed at +27.1 ps).
+
+==========================================================  ===========================  ======================
+form, and where it was judged                               IHP, setup at the slow       ASAP7
+                                                            corner, functional
+==========================================================  ===========================  ======================
+1. one 16-bit increment, clear on the count bits;           -2.203 ns                    +27.1 ps
+   whole sign-off runs
+2. nibble flags, clear on the count bits; repair on         -1.308 ns, skid state        --
+   placement estimates (5_2)                                through the copied decode
+                                                            to a count bit
+3. nibble flags and a registered clear; repair on           +0.033 ns                    -7.8 ps
+   placement estimates (5_2)
+==========================================================  ===========================  ======================
+
+In a full synthesis of the design with the release's script, the worst count path of form 3 holds 5 logic
+stages on IHP, against 20 for form 1. Placement estimates read released paths 0.05 to 0.6 ns (IHP) and some
+70 to 100 ps (ASAP7) worse than sign-off does, so they rank the forms and are not sign-off figures.
+
+The netlist stage can also stop a copied cone at a released net that ``cec`` proves equal (cut points,
+eco/sat_count/reuse.py): on IHP 508 nets of the changed cones were proved equal to released nets and 112 of
+them became cut points. Both kits copy every gate instead, since the new loads on the released write decode
+cost setup:
+
+==========================================================  ===========================  ======================
+form 3, worst functional setup at the slow corner           IHP                          ASAP7
+==========================================================  ===========================  ======================
+cut points, repair on placement estimates (5_2)             -0.338 ns                    -101.3 ps (released
+                                                                                         ``scratch[21]``)
+every gate copied, the same                                 +0.033 ns                    -7.8 ps
+cut points, repair on extracted parasitics (5_4)            -0.576 ns; released          --
+                                                            ``scratch`` and
+                                                            ``sat_flags`` at -0.3 ns
+every gate copied, the same                                 -0.524 ns; released          +22.1 ps
+                                                            paths unchanged
+==========================================================  ===========================  ======================
 
 Route of the changed nets (review finding C1)
 ---------------------------------------------
 
-The held-wire route was tried first on stand-ins made from the released databases (the wires of the
+The route trials below were made with the first patch; the method that served there (attempt 3 on IHP,
+attempt 4 on ASAP7) routed the ECO of the final patch too, as the last part of this section gives. The
+held-wire route was tried first on stand-ins made from the released databases (the wires of the
 register block's 249 ASAP7 and 301 IHP nets destroyed and four buffers added), then on the ECO databases.
 Every attempt holds each unlisted net as special wiring in a scratch session read from the DEF, routes the
 listed nets with the release's router settings, and copies their wires into the database.
@@ -111,75 +164,96 @@ reaches from the cell's own shapes beyond its pins. The fourth attempt, on ASAP7
 ECO cells' whole outlines, and a fault against a supply net or a cell releases the held nets within ten tracks
 of it for the next round.
 
+With the final patch, the same stages routed on ASAP7 1,233 nets in one round of the first route (383 released
+wires destroyed, 725 s at 8 threads) and 564 in the second (955 s), both ending with 0 violations; on IHP the
+first route took 1,696 nets, then a second round with the one held net that a fault named (``_036337_``, as in
+attempt 3), 2,544 s at 4 threads, and the second route took three rounds (its first two rounds' faults named 26 and then 14 held nets, the last routed 859 nets to the end), 5,992 s, ending with 0 violations. The wiring compare before fill found 59,392 held nets of
+ASAP7 and 70,284 of IHP the same byte for byte, with no supply net changed.
+
 Timing repair
 -------------
 
 Repair runs twice on the ECO's own cells and changed nets, every other cell and net being set
 ``dont_touch``: once on placement estimates before the first route, and once on parasitics extracted from
 the routed layout (in a session of its own, since extraction drops the router's min-area patches from the
-wires in memory: the first such run lost them on 42,576 ASAP7 and 52,842 IHP held nets, which the wiring
-compare caught). Before each repair, new loads on a released net go behind a buffer of their own beside the
+wires in memory). Before each repair, new loads on a released net go behind a buffer of their own beside the
 released driver where the net would break the fanout cap or the loads lie more than 10 um (ASAP7) or 40 um
-(IHP) away; a scan hop from a lane to the new flip-flops had slowed a lane register's own path by 43 ps.
-Setup is repaired by sizes and Vt only (``-skip_buffering -skip_pin_swap -skip_gate_cloning``): buffering
-strung 22 buffers onto a count flip-flop's output on placement estimates, and on extracted parasitics it
-stopped with RSZ-0074 and a pin swap tried to rewire a released cell (ODB-0370). The resizer on extracted
-parasitics needs the global router in incremental mode over a whole global route, or it crashes in
-``GlobalRouter::addDirtyNet``. Its hold repair stops on drivers whose other loads are released cells
-(RSZ-3009), so hold is mended by a buffer (``BUFx2_ASAP7_75t_R``, ``sg13g2_buf_1``) in front of every
-endpoint under the margin of the release's ECO stage (20 ps, 0.1 ns), released endpoints included: the new
-flip-flops on the clock leaves delay their capture by a few picoseconds.
+(IHP) away. Setup is repaired by sizes and Vt only (``-skip_buffering -skip_pin_swap -skip_gate_cloning``):
+buffering strung 22 buffers onto a count flip-flop's output on placement estimates in the first patch's runs,
+and on extracted parasitics it stopped with RSZ-0074 and a pin swap tried to rewire a released cell
+(ODB-0370). Hold is mended by a buffer (``BUFx2_ASAP7_75t_R``, ``sg13g2_buf_1``) in front of every endpoint
+under the margin of the release's ECO stage (20 ps, 0.1 ns), released endpoints included.
+
+On ASAP7 the fill stage then swaps cells of the worst setup path to their faster-Vt twin (RVT to LVT, LVT to
+SLVT; same footprint, pins and wires) on parasitics extracted from the routed layout, until the flow's own
+setup reaches +36 ps, taking back a swap that lowers hold. The released write decode to ``scratch`` and
+``band_lo`` had come out at +13.3 ps after the second route against +51.1 ps on the same path in release 1.1:
+the new cones load the skid register's output (75.7 against 68.3 ps) and the decode nets rerouted around the
+new cells are longer. Four swaps took it to +37.3 ps: the released buffers ``place1610`` and ``place1357``
+(``BUFx2`` RVT to LVT), the ECO's new-load buffer ``eco_sat_count_fanout_35422`` (``BUFx4`` RVT to LVT) and
+the released ``_72253_`` (``AND3x1`` LVT to SLVT). The three released cells are the frozen check's
+``cells_resized``.
 
 =========================================================  ==============  ==============
 repair (flow's own timing)                                 ASAP7           IHP
 =========================================================  ==============  ==============
-new-load buffers before the first repair                   20              114
-setup, slow corner, before and after the second repair     -21.7 / +28.7     -1.538 / -1.406
+new-load buffers before the first repair                   23              116
+setup, slow corner, after the first repair (estimates)     -7.8 ps         +0.033 ns
+setup, slow corner, before and after the second repair     +12.8 / +22.1   -1.449 / -0.524
                                                            ps              ns
-hold buffers                                               88                       2
-hold, fast corner, after the second repair                 +20.0 ps        +0.102 ns
+hold buffers of the second repair                          114             3
+hold, fast corner, after the second repair                 +20.0 ps        +0.084 ns
+setup after the second route, before and after Vt swaps    +13.3 / +37.3   --
+                                                           ps
 =========================================================  ==============  ==============
-
-The IHP counts miss setup. Their 16-bit increment is mapped by the release's synthesis script (ABC's area
-script) as a ripple of 16 NAND and NOR gates, about 5.6 ns at the slow corner, and the count's stop and
-clear add three more levels. Sizing recovers 0.13 ns of the 1.5 ns. The fix is in the RTL (a count whose
-increment is not one long carry), which means a new patch and a new ECO; it stands in signoff/pending.
 
 Sign-off
 --------
 
-Each ECO level's whole sign-off run (``make KIT=KIT eco-signoff``, ``-j 4``, with ``--record``) reads the
-final database, GDS and netlist of the ECO, the patched design description and the ECO's committed views. The
-``[frozen]`` table starts from the released final database and keeps ports, pins, pin order, outline,
-placement and clock tree, with ASAP7 M8, V8 and M9 and IHP TopMetal1, TopVia2 and TopMetal2; its exceptions
-are the removed gates (by name), the new flip-flops and the IHP leaf buffers. Before fill, the ECO's wiring
-compare (route_compare.py) finds every net outside the two route lists wired as released, byte for byte.
+Each ECO level's whole sign-off run (``make KIT=KIT eco-signoff``, with ``--record``) reads the final database,
+GDS and netlist of the ECO, the patched design description and the ECO's committed views. The ``[frozen]``
+table starts from the released final database and keeps ports, pins, pin order, outline, placement and clock
+tree, with ASAP7 M8, V8 and M9 and IHP TopMetal1, TopVia2 and TopMetal2; its exceptions are the removed gates
+(by name), the new flip-flops and the new leaf buffers. The removed gates and the ``nets_rerouted`` goal are
+written into each configuration by eco/sat_count/frozen.py from the ECO's own lists once the route stages have
+run and before the sign-off run: the nets of the two route lists (5_6_eco_fill.routed) plus the nets that went
+with the removed gates, which the frozen check counts as rerouted.
 
-ASAP7, first run eco-sat-count-asap7-1 (the stages of 2c921f8): frozen, equivalence, placement, LVS, electrical, parasitics and slack passed (setup +29.4 ps at SS, hold +10.9 ps at FF), and routing failed on three M2 end-of-line keep-out faults between the held net ``_50557_`` and the new flip-flop ``u_control.u_regs.sat_count[1][13]``; the run was stopped there. Second run eco-sat-count-asap7-2 (the stages of 9a6cd7d, the fourth route attempt), 1,030 s: SIGNOFF PASS; setup +27.1 ps at SS, hold +11.8 ps at FF, router violations 0, DRC 0 judged, frozen: ``cells_added`` 601, ``cells_removed`` 139, ``cells_resized`` 0, ``cells_moved`` 0, ``nets_rerouted`` 1,467 (goal 1,510: the 1,371 nets of the two route lists and the 139 removed with their gates). The wiring compare found 59,533 held nets the same byte for byte.
+ASAP7 (the stages of 205098a, with the fill stage of ac0a079). Run eco-sat-count-asap7-3, 743 s at ``-j 6``:
+every check but ``rebuilt`` passed; ``rebuilt`` failed because the committed ECO views were still those of the
+first patch's layout. With the views of this layout committed (cfa394a), run eco-sat-count-asap7-4, 796 s:
+SIGNOFF PASS, 29 checks passed. Setup +37.3 ps at SS, hold +10.2 ps at FF in both modes, router violations 0,
+DRC 0 judged (the run's own draw), LVS, IR drop 1.30%, port registers within 27.7 ps of the mean arrival,
+mutants 30 of 30 and 18 of 20 (the two survivors of the patched bench, see the bench notes), coverage 100%;
+frozen: ``cells_added`` 725, ``cells_removed`` 139, ``cells_resized`` 3, ``cells_moved`` 0, ``nets_rerouted``
+1,725 (goal 1,775: the 1,636 nets of the two route lists and the 139 removed with their gates). The own checks,
+the scan flush of all eight chains (1,789 edges), the read-back of the committed views and the hand-off folder
+pass on the same database.
 
-IHP, run eco-sat-count-ihp-1 (the stages of d253bc4, the configuration of 62be260), 2,100 s: every check but
-two passes, the equivalence with the patched netlist, gate simulation of the 11 runs, mutants (30 of 30, 20 of
-20), coverage (100% of lines and branches), DRC with the extra rules, LVS, antenna, electrical, clocks and IR
-drop among them.
+IHP (the stages of 205098a; fill, final and views rerun with ac0a079's fill stage, which changes nothing on IHP;
+configuration and views of 3654020). Run eco-sat-count-ihp-3, 1,643 s at ``-j 8``: SIGNOFF OPEN, 29 checks
+passed, open: slack. Setup at the slow corner is -0.986 ns, in 48 of 20,375 endpoints: the skid state
+``u_control.u_skid.slot0_full`` through the write decode copied from the patched netlist (16 gates, new cells
+beside the register block on wires of 20 to 54 fF) to the registered clear ``sat_count_clear[2]`` (-0.986 ns)
+and ``[0]`` (-0.784 ns), and the copied read mux to the response register ``entry_value`` (-0.63 ns). The new
+leaf buffer that clocks the clear registers arrives 0.17 ns before the skid register's leaf. Everything else
+passes: hold +0.093 ns, gate simulation, equivalence, mutants (30 of 30, 18 of 20), coverage 100%, DRC with the
+extra rules, LVS, antenna, IR drop 0.15%, port registers within 0.164 ns; frozen: ``cells_added`` 881,
+``cells_removed`` 142, ``cells_resized`` 0, ``cells_moved`` 0, ``nets_rerouted`` 1,844 (goal 1,899: the 1,757
+nets of the two route lists and the 142 removed with their gates). The own checks, the scan flush of all eight
+chains (1,785 edges), the read-back of the committed views and the hand-off folder pass on the same database.
+The released write decode meets the clock (release 1.1, and the released ``sat_flags`` paths in this run); the
+misses are in the ECO's copies, which setup repair by sizes and Vt cannot recover.
 
-- slack fails at the slow corner, -2.203 ns in 67 of 20,339 endpoints, all in the counts:
-  ``u_control.u_regs.sat_count[0][2]`` to ``u_control.u_regs.sat_count[0][12]`` is the worst. It stands in
-  signoff/pending, so the check reads OPEN.
-- goals failed on ``nets_rerouted``: 1,584 against the stated bound of 1,482, the nets of the two route lists.
-  The frozen check counts the 142 nets that went with the removed gates as rerouted too (1,482 listed, of
-  which 40 kept their wiring, plus 142 is 1,584). The bound is now 1,624, the route lists and the removed
-  nets, and the whole run was repeated with it (eco-sat-count-ihp-2, same database, about 1,800 s): SIGNOFF
-  OPEN, 29 checks passed, slack open.
-
-frozen: ``cells_added`` 730, ``cells_removed`` 142, ``cells_resized`` 0, ``cells_moved`` 0,
-``nets_rerouted`` 1,584. The wiring compare found 70,408 held nets the same byte for byte and no supply net
-changed.
+The first patch's runs (f142c0c's records): ASAP7 eco-sat-count-asap7-2 SIGNOFF PASS at +27.1 ps; IHP
+eco-sat-count-ihp-2 SIGNOFF OPEN on slack, -2.203 ns in the counts, every other check and goal passing.
 
 Before and after
 ----------------
 
-Release 1.1 is run release-1.1; release 1.2 is the ECO runs above, with the own checks (``make KIT=KIT
-eco-own-checks``) and the scan flush (``make KIT=KIT eco-scan-flush``) on the same final databases.
+Release 1.1 is run release-1.1; release 1.2 is the ECO runs above (ASAP7 eco-sat-count-asap7-4), with the own
+checks (``make KIT=KIT eco-own-checks``) and the scan flush (``make KIT=KIT eco-scan-flush``) on the same final
+databases; IHP eco-sat-count-ihp-3 ends in SIGNOFF OPEN on slack.
 
 .. list-table::
    :header-rows: 1
@@ -191,37 +265,37 @@ eco-own-checks``) and the scan flush (``make KIT=KIT eco-scan-flush``) on the sa
      - IHP 1.2
    * - setup, func, slow corner
      - +38.9 ps
-     - +27.1 ps (goal missed)
+     - +37.3 ps
      - +0.153 ns
-     - -2.203 ns
+     - -0.986 ns
    * - hold, fast corner, both modes
      - +12.2 ps
-     - +11.8 ps
+     - +10.2 ps
      - +0.086 ns
-     - +0.096 ns
+     - +0.093 ns
    * - clock insertion, slow corner (own check)
      - 309.9 ps
-     - 310.2 ps
+     - 310.4 ps
      - 2.129 ns
      - 2.129 ns
    * - port registers from the mean arrival, worst corner
      - 28.0 ps
-     - 27.6 ps
+     - 27.7 ps
      - 0.186 ns
-     - 0.171 ns
+     - 0.164 ns
    * - workload power
      - 28.10 mW
-     - 28.21 mW
+     - 28.27 mW
      - 136.3 mW
-     - 137.1 mW
+     - 137.4 mW
    * - leakage, TT 25 C
      - 0.0133 mW
-     - 0.0137 mW
+     - 0.0134 mW
      - 0.017 mW
      - 0.018 mW
    * - Vt mix (SLVT, RVT)
      - 0.03%, 96.74%
-     - 0.11%, 96.68%
+     - 0.03%, 96.75%
      - one Vt
      - one Vt
    * - static IR drop
@@ -231,24 +305,24 @@ eco-own-checks``) and the scan flush (``make KIT=KIT eco-scan-flush``) on the sa
      - 0.15%
    * - placed cells
      - 60,403
-     - 60,865
+     - 60,989
      - 71,851
-     - 72,442
+     - 72,601
    * - registers
      - 10,149
-     - 10,197
+     - 10,215
      - 10,117
-     - 10,165
+     - 10,183
    * - chain lengths
      - 1268, 1269
-     - 1274, 1275
+     - 1276, 1277
      - 1264, 1265
-     - 1270, 1271
+     - 1272, 1273
    * - scan flush, 8 chains
      - pass
-     - pass (1,787 edges)
+     - pass (1,789 edges)
      - pass
-     - pass (1,783 edges)
+     - pass (1,785 edges)
 
 Layouts
 -------
@@ -265,38 +339,39 @@ drivers.
 Wall time
 ---------
 
-Seconds per stage, from build/eco/sat_count/KIT/stage_times.txt of the runs above (ASAP7 at 8 threads, IHP
-at 4; synthesis and the netlist stage at 3). The route stages include the scratch session's pin access, global
-and detailed route and, on IHP, the diode rounds.
+Seconds per stage of the runs above, from build/eco/sat_count/KIT/stage_times.txt (ASAP7 at 8 threads, IHP at
+4). The route stages include the scratch session's pin access, global and detailed route and, on IHP, the
+diode rounds.
 
 ==============================================  ==============  ==============
 stage                                           ASAP7           IHP
 ==============================================  ==============  ==============
-synthesis of the patched copy                   214             119
-netlist: registers, edit, check                 42 + 22 + 15    65 + 14 + 14
-repair on placement estimates                   236             163
-route list, route, splice                       18 + 629 + 9    16 + 1,898 + 6
-extraction, repair on extracted parasitics      42 + 359        37 + 233
-route list, route, splice                       17 + 1,665 + 7  16 + 563 + 6
-wiring compare, fill                            31 + 30         37 + 17
-final, views                                    88 + 179        78 + 220
-whole sign-off run                              1,030           about 2,100
+synthesis of the patched copy                   239             136
+netlist: registers, edit, check                 48 + 25 + 15    68 + 17 + 14
+repair on placement estimates                   255             194
+route list, route, splice                       17 + 725 + 8    16 + 2,544 + 6
+extraction, repair on extracted parasitics      44 + 356        32 + 230
+route list, route, splice                       17 + 955 + 7    19 + 5,992 + 5
+wiring compare, extraction, Vt swaps and fill   33 + 44 + 95    28 + -- + 15
+final, views                                    89 + 189        68 + 149
+whole sign-off run                              796             1,643
 ==============================================  ==============  ==============
 
 Open
 ----
 
-- IHP setup: the counts miss the slow corner by 2.2 ns (signoff/pending). The count needs an RTL form whose
-  increment is not one 16-gate carry under the release's area script, then a new ECO run.
+- IHP setup: the copied write decode and read mux miss the slow corner by up to 0.986 ns (signoff/pending). The
+  fix is physical: take the released decode as cut points with its own paths guarded (the cut-point run above
+  slowed released paths by 0.3 ns), place the clear registers by their inputs, clock the new leaves at the
+  released arrival, and let repair buffer the ECO's own long nets; then a new ECO run.
 - Release 1.2's own run (``make signoff`` from a clean clone of the release commit, and ``--release`` on the
   four levels) has not been made. The ECO databases above come from stages rerun in the working checkout as
-  their scripts changed; where only a stage's unrelated branch changed, its stamp was renewed by hand instead
-  of rerunning it (the placement repair and the first route of both kits, after edits to the extracted branch
-  of repair.tcl and to route_clear.py's ASAP7 option), so the clean-clone run is the one that binds.
-- ASAP7: setup +27.1 ps at the slow corner, 2.9 ps short of the +30 ps goal, on the path from the command skid's state (``u_control.u_skid.slot0_full``) through the released decode to ``u_control.u_regs.sat_count[1][11]``; the released cells on it were outside the repair's reach, and a Vt swap on that path, which changes no wire, was written but not run.
-- ``make drc-coverage`` on the ECO layout: not run on the final ECO layout in this session (the draws that had started were on the layout of the first ASAP7 run and were stopped).
-- The repair's own hold buffers on released endpoints (88 on ASAP7 in the run above, 2 on IHP) change
-  released nets, which the bound counts; a hold margin set per endpoint from the release's own slack would
-  touch fewer.
+  the patch and scripts changed, so the clean-clone run is the one that binds.
+- ASAP7 hold at the fast corner is +10.2 ps, 0.2 ps over the release's +10 ps goal.
+- The two mutants that survive the patched bench (95, a count that passes 0xFFFF, and 101, E5's third nibble
+  flag loaded on the wrong edges) are caught only by ``make formal``'s copies of them; a bench run that
+  saturates E5 for 15,360 clocks would catch 101 at a cost of about a third more netlist simulation.
+- The repair's own hold buffers on released endpoints (114 on ASAP7, 3 on IHP) change released nets, which the
+  bound counts; a hold margin set per endpoint from the release's own slack would touch fewer.
 - The interface's row for a status read at the edge of an event (released) and the new row for a count read
   at an event's edge are worded from different edges; they are not reconciled.

@@ -19,18 +19,18 @@ ddc_asap7_eco_sat_count,bench_band_latency_spread_cycles,0
 ddc_asap7_eco_sat_count,bench_outputs_per_band_per_cycle,0.25
 ddc_asap7_eco_sat_count,bench_workload_window_end_ns,2208
 ddc_asap7_eco_sat_count,bench_workload_window_start_ns,160
-ddc_asap7_eco_sat_count,cell_area_um2,9648.07
+ddc_asap7_eco_sat_count,cell_area_um2,9665.02
 ddc_asap7_eco_sat_count,core_area_um2,15494.5
 ddc_asap7_eco_sat_count,die_area_um2,16070.7
 ddc_asap7_eco_sat_count,excepted_endpoints,0
 ddc_asap7_eco_sat_count,exceptions,2
-ddc_asap7_eco_sat_count,hold_slack_ns,0.01183
+ddc_asap7_eco_sat_count,hold_slack_ns,0.010197
 ddc_asap7_eco_sat_count,period_ns,1
-ddc_asap7_eco_sat_count,power_mw,28.2082
-ddc_asap7_eco_sat_count,setup_slack_ns,0.027052
-ddc_asap7_eco_sat_count,synth_cells,58225
-ddc_asap7_eco_sat_count,timed_endpoints,40994
-ddc_asap7_eco_sat_count,wire_length_um,201059
+ddc_asap7_eco_sat_count,power_mw,28.2703
+ddc_asap7_eco_sat_count,setup_slack_ns,0.037311
+ddc_asap7_eco_sat_count,synth_cells,58629
+ddc_asap7_eco_sat_count,timed_endpoints,41066
+ddc_asap7_eco_sat_count,wire_length_um,203284
 ddc_sg13g2,bench_band_latency_spread_cycles,0
 ddc_sg13g2,bench_outputs_per_band_per_cycle,0.25
 ddc_sg13g2,bench_workload_window_end_ns,13301
@@ -51,15 +51,15 @@ ddc_sg13g2_eco_sat_count,bench_band_latency_spread_cycles,0
 ddc_sg13g2_eco_sat_count,bench_outputs_per_band_per_cycle,0.25
 ddc_sg13g2_eco_sat_count,bench_workload_window_end_ns,13301
 ddc_sg13g2_eco_sat_count,bench_workload_window_start_ns,964
-ddc_sg13g2_eco_sat_count,cell_area_um2,1.28531e+06
+ddc_sg13g2_eco_sat_count,cell_area_um2,1.28701e+06
 ddc_sg13g2_eco_sat_count,core_area_um2,1.99887e+06
 ddc_sg13g2_eco_sat_count,die_area_um2,2.02198e+06
 ddc_sg13g2_eco_sat_count,excepted_endpoints,0
 ddc_sg13g2_eco_sat_count,exceptions,2
-ddc_sg13g2_eco_sat_count,hold_slack_ns,0.095667
+ddc_sg13g2_eco_sat_count,hold_slack_ns,0.093252
 ddc_sg13g2_eco_sat_count,period_ns,6.024
-ddc_sg13g2_eco_sat_count,power_mw,137.089
-ddc_sg13g2_eco_sat_count,setup_slack_ns,-2.20259
-ddc_sg13g2_eco_sat_count,synth_cells,130593
-ddc_sg13g2_eco_sat_count,timed_endpoints,40870
-ddc_sg13g2_eco_sat_count,wire_length_um,2.72533e+06
+ddc_sg13g2_eco_sat_count,power_mw,137.361
+ddc_sg13g2_eco_sat_count,setup_slack_ns,-0.985541
+ddc_sg13g2_eco_sat_count,synth_cells,131179
+ddc_sg13g2_eco_sat_count,timed_endpoints,40942
+ddc_sg13g2_eco_sat_count,wire_length_um,2.75706e+06

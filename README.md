@@ -1,6 +1,6 @@
 # Assemblage-DDC
 
-Release 1.2 adds a per-band count of saturated output samples (E1_SAT_COUNT, E5_SAT_COUNT and E6_SAT_COUNT at 0x18 to 0x1A) and ID revision 0x02, made as an ECO (sat_count) on the release 1.1 layouts of both kits with the released RTL and flow scripts unchanged (runs/eco_sat_count.rst). Its own run, `make signoff` from a clean clone of its commit followed by `--release` on the four levels, has not been made yet, so release 1.2 has no release commit. In the development runs named below, the ASAP7 ECO level ddc_asap7_eco_sat_count ends in SIGNOFF PASS (run eco-sat-count-asap7-2), with setup at the slow corner +27.1 ps, 2.9 ps short of the release's +30 ps goal, and the IHP ECO level ddc_sg13g2_eco_sat_count ends in SIGNOFF OPEN: its count logic misses setup at the slow corner by 2.2 ns (signoff/pending), and every other check and goal passes.
+Release 1.2 adds a per-band count of saturated output samples (E1_SAT_COUNT, E5_SAT_COUNT and E6_SAT_COUNT at 0x18 to 0x1A) and ID revision 0x02, made as an ECO (sat_count) on the release 1.1 layouts of both kits with the released RTL and flow scripts unchanged (runs/eco_sat_count.rst). Its own run, `make signoff` from a clean clone of its commit followed by `--release` on the four levels, has not been made yet, so release 1.2 has no release commit. In the development runs named below, the ASAP7 ECO level ddc_asap7_eco_sat_count ends in SIGNOFF PASS (run eco-sat-count-asap7-4) with every release target met, setup +37.3 ps and hold +10.2 ps; the IHP ECO level ddc_sg13g2_eco_sat_count ends in SIGNOFF OPEN on setup alone (run eco-sat-count-ihp-3, -0.986 ns at the slow corner, signoff/pending): the write decode and read mux that the ECO copies from the patched netlist miss the slow corner, and every other check and goal passes.
 
 Release 1.1 is commit 8a398f9, signed off by run release-1.1: `make signoff` from a clean clone of that commit, then `signoff run signoff/NAME.toml --release` on both levels (runs/release.rst). Its layouts are those of release 1.0 (commit bb48991, run release-1.0), rebuilt with every database's SHA-256 unchanged; it adds to `make signoff` the proof that the one surviving mutant changes no port value and the ASAP7 DRC deck on every window of the die. `make signoff` now rebuilds release 1.1 first and checks every database against the SHA-256 list of run release-1.1 (runs/release-1.1.sha256).
 
@@ -16,30 +16,29 @@ The RTL is frozen at 45f7a73 (runs/rtl_freeze.rst). The outline follows its cell
 
 ### Release 1.2: the ECO levels
 
-The ECO is held to exactly the release's limits and targets. Figures of the 1.2 columns come from the development runs of the ECO levels in the working checkout (ASAP7 run eco-sat-count-asap7-2, stages of 9a6cd7d; IHP runs eco-sat-count-ihp-1 and -2, stages of d253bc4; runs/eco_sat_count.rst): the whole `signoff run` of each ECO level, and the own checks, the scan flush and the wiring compare on the same final databases. The 1.1 columns are run release-1.1's (below).
+The ECO is held to exactly the release's limits and targets. Figures of the 1.2 columns come from the development runs of the ECO levels in the working checkout (ASAP7 run eco-sat-count-asap7-4, stages of 205098a and ac0a079, configuration and views of cfa394a; IHP run eco-sat-count-ihp-3, stages of 205098a and ac0a079, configuration and views of 3654020; runs/eco_sat_count.rst): the whole `signoff run` of each ECO level, and the own checks, the scan flush and the wiring compare on the same final databases. The 1.1 columns are run release-1.1's (below).
 
 | target | limit | ASAP7 1.1 | ASAP7 1.2 | IHP 1.1 | IHP 1.2 |
 |---|---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN: slack |
 | release verdict (`--release`) | SIGNOFF PASS | SIGNOFF PASS | not run | SIGNOFF PASS | not run |
-| setup slack, func, slow corner | not negative (ASAP7 goal +30 ps) | +38.9 ps | +27.1 ps (goal missed) | +0.153 ns | -2.203 ns (the counts' increment) |
-| hold slack, fast corner, both modes | not negative (ASAP7 goal +10 ps) | +12.2 ps | +11.8 ps | +0.086 ns | +0.096 ns |
-| clock insertion, slow corner | 350 ps / 2.7 ns | 309.9 ps | 310.2 ps | 2.129 ns | 2.129 ns |
-| port registers from mean arrival, worst corner | 50 ps / 0.3 ns (ASAP7 goal 35 ps) | 28.0 ps | 27.6 ps | 0.186 ns | 0.171 ns |
-| clock-pin slew, typical | 60 ps / 150 ps | 39.9 ps | 40.0 ps | 100.8 ps | 100.8 ps |
+| setup slack, func, slow corner | not negative (ASAP7 goal +30 ps) | +38.9 ps | +37.3 ps | +0.153 ns | -0.986 ns (the copied write decode and read mux) |
+| hold slack, fast corner, both modes | not negative (ASAP7 goal +10 ps) | +12.2 ps | +10.2 ps | +0.086 ns | +0.093 ns |
+| clock insertion, slow corner | 350 ps / 2.7 ns | 309.9 ps | 310.4 ps | 2.129 ns | 2.129 ns |
+| port registers from mean arrival, worst corner | 50 ps / 0.3 ns (ASAP7 goal 35 ps) | 28.0 ps | 27.7 ps | 0.186 ns | 0.164 ns |
 | detailed route violations | none | 0 | 0 | 0 | 0 |
-| DRC | no marker | 0 judged, all 162 windows | 0 judged (the whole run's draw) | 0 | 0 |
+| DRC | no marker | 0 judged, all 162 windows | 0 judged, all 162 windows over 17 draws (`make drc-coverage` on the ECO layout) | 0 | 0 |
 | LVS | match | pass | pass | pass | pass |
 | static IR drop | 2% / 3% | 1.30% | 1.30% | 0.15% | 0.15% |
-| workload power | recorded | 28.10 mW | 28.21 mW | 136.3 mW | 137.1 mW |
-| leakage, TT 25 C | recorded | 0.0133 mW | 0.0137 mW | 0.017 mW | 0.018 mW |
-| ASAP7 Vt mix | SLVT at most 32%, RVT at least 30% | 0.03% SLVT, 96.74% RVT | 0.11% SLVT, 96.68% RVT | one Vt | one Vt |
-| placed cells | plan 45,000 / 29,000 | 60,403 | 60,865 | 71,851 | 72,442 |
-| cells added, removed, resized, moved (frozen) | moved: none | -- | 601, 139, 0, 0 | -- | 730, 142, 0, 0 |
-| nets rerouted (frozen) | goal from the route lists | -- | 1,467 (goal 1,510) | -- | 1,584 (goal 1,624; the first goal, 1,482, left out the 142 nets removed with their gates) |
-| every other net's wiring as released | shape for shape | -- | 59,533 nets, byte for byte | -- | 70,408 nets, byte for byte |
-| scan chains within one, flush of all 8 | every bit | 1268/1269, pass | 1274/1275, pass | 1264/1265, pass | 1270/1271, pass |
-| coverage, mutants on the patched RTL | 90%; 85% / 70% | 100%; 100% / 100% | 100%; 100% / 100% | 100%; 100% / 100% | 100%; 100% / 100% |
+| workload power | recorded | 28.10 mW | 28.27 mW | 136.3 mW | 137.4 mW |
+| leakage, TT 25 C | recorded | 0.0133 mW | 0.0134 mW | 0.017 mW | 0.018 mW |
+| ASAP7 Vt mix | SLVT at most 32%, RVT at least 30% | 0.03% SLVT, 96.74% RVT | 0.03% SLVT, 96.75% RVT | one Vt | one Vt |
+| placed cells | plan 45,000 / 29,000 | 60,403 | 60,989 | 71,851 | 72,601 |
+| cells added, removed, resized, moved (frozen) | moved: none | -- | 725, 139, 3, 0 | -- | 881, 142, 0, 0 |
+| nets rerouted (frozen) | goal from the route lists | -- | 1,725 (goal 1,775) | -- | 1,844 (goal 1,899) |
+| every other net's wiring as released | shape for shape | -- | 59,392 nets, byte for byte | -- | 70,284 nets, byte for byte |
+| scan chains within one, flush of all 8 | every bit | 1268/1269, pass | 1276/1277, pass | 1264/1265, pass | 1272/1273, pass |
+| coverage, mutants on the patched RTL | 90%; 85% / 70% | 100%; 100% / 100% | 100%; 100% / 90% | 100%; 100% / 100% | 100%; 100% / 90% (`make eco-function`) |
 | count stops at 0xFFFF, clear with event gives 1, reset gives 0 | proof | -- | proved (`make formal`, RTL) | -- | same RTL |
 | no unknown control output after reset | four-state | pass | pass (patched RTL) | pass | pass (patched RTL) |
 
@@ -83,14 +82,13 @@ The placed cell counts exceed the plan on both kits at every FIR length. The cha
 
 ## Status
 
-Release 1.2, closed: the specification and interface of the counts (release 1.2 rows in the table of requests that meet), the RTL patch and the patched model and bench (count checks on the saturation run, read and clear back to back, writes to the counts, the ID, counts after reset), coverage and mutants of both ECO levels (100%; 30 of 30 and 20 of 20), the proof of the counts' stop, clear and reset with its stuck variant (`make formal`), the ECO as make stages on both kits (eco/README.rst) with no released cell moved, six new flip-flops in each of the eight chains, new flip-flops on ungated leaves (five new IHP leaf buffers), setup and hold repair on the ECO's own cells and nets, the held-wire route that keeps every other net's wiring byte for byte on both kits (review finding C1), views and hand-off folders of the ECO levels, the design review rows C1 to C7 (doc/design_review.rst) and the integration notes.
+Release 1.2, closed: the specification and interface of the counts (release 1.2 rows in the table of requests that meet), the RTL patch (counts that step by nibbles with a flag register per nibble, and the clear taken into a register of its own) and the patched model and bench (count checks on the saturation run, read and clear back to back, writes to the counts, the ID, counts after reset), coverage and mutants of both ECO levels (100%; 30 of 30 and 18 of 20), the proof of the counts' stop, clear and reset at the block's read port with copies that must fail (`make formal`), the ECO as make stages on both kits (eco/README.rst) with no released cell moved, eight or nine new flip-flops in each of the eight chains, new flip-flops on ungated leaves (one new ASAP7 and seven new IHP leaf buffers), setup and hold repair on the ECO's own cells and nets, Vt swaps of the last ASAP7 setup misses, the held-wire route that keeps every other net's wiring byte for byte on both kits (review finding C1), the ASAP7 ECO level signed off with every release target met, its views and hand-off folder, the design review rows C1 to C7 (doc/design_review.rst) and the integration notes.
 
 Release 1.2, open:
 
-- IHP: the counts' 16-bit increment misses setup at the slow corner by 2.2 ns (signoff/pending); an RTL form of the count with a shorter carry is needed, then the ECO again.
-- ASAP7: setup at the slow corner is +27.1 ps, 2.9 ps short of the release's +30 ps goal (sign-off's own bar, not negative, is met); the worst path runs from the command skid's state (`u_control.u_skid.slot0_full`) through the released decode to a count. A Vt swap on that path, which changes no wire, is the fix in view.
-- `make drc-coverage` on the ASAP7 ECO layout has not been run; the whole run's own draw of 36 windows is clean.
+- IHP: setup at the slow corner is -0.986 ns (signoff/pending). The write decode and read mux that the ECO copies from the patched netlist sit beside the register block on long wires, and the new leaf buffer clocks the clear registers 0.17 ns before the skid register; sizing and Vt alone cannot recover it. Next: the released decode taken as cut points with its own paths guarded, the clear registers placed by their inputs, the new leaves at the released clock arrival, and buffering of the ECO's own long nets, then the ECO again.
 - Release 1.2's own `make signoff` from a clean clone and the `--release` runs of the four levels have not been made.
+- The two mutants that survive the patched bench (a count that passes 0xFFFF, and E5's third nibble flag loaded on the wrong edges) lie in states no run reaches; `make formal` runs each as a copy of the block that fails the proof.
 
 Release 1.1:
 
@@ -114,7 +112,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model checks, `signoff run --only lock,design,bench,mutants` and `--only coverage` on both released levels, the model checks of the patched copy and `--only lock,design,bench,mutants,coverage` on both ECO levels (`make eco-function`, after `make eco-source`), the four-state Icarus check on the released and the patched RTL, both proofs of `make formal`, the read-back of the committed views of both kits, the flow through global placement on both kits with the flow's own constraint, supply, floorplan and scan checks, and `signoff run --early` on both placed databases (24 minutes in a clean clone with an empty HOME on 45ef63b, while ECO runs shared the machine; 18 minutes on release 1.1).
+It runs the model checks, `signoff run --only lock,design,bench,mutants` and `--only coverage` on both released levels, the model checks of the patched copy and `--only lock,design,bench,mutants,coverage` on both ECO levels (`make eco-function`, after `make eco-source`), the four-state Icarus check on the released and the patched RTL, both proofs of `make formal` with the copies that must fail, the read-back of the committed views of both kits, the flow through global placement on both kits with the flow's own constraint, supply, floorplan and scan checks, and `signoff run --early` on both placed databases (21 minutes in a clean clone with an empty HOME on 95802e6, while ECO runs shared the machine; 18 minutes on release 1.1).
 
 `make signoff` rebuilds both released levels from a clean checkout to GDS and views (ASAP7 at 8 threads and IHP at 4, side by side), runs the whole sign-off of each with `--record`, checks every database against the SHA-256 list of run release-1.1 (`make release-check`), then on each kit makes the sat_count ECO (`make KIT=asap7 ECO_NAME=sat_count eco`, stages in eco/README.rst) and runs the whole sign-off of the ECO level; after both kits it runs the own checks, the scan flush, the read-back of the committed views and the hand-off folder of all four levels, the four-state check on both RTLs, `make formal`, and `make drc-coverage` on the released and the ECO ASAP7 layouts. Wall time per stage of the released levels is in runs/make_signoff.rst (2 h 13 min in run release-1.1), and of the ECO stages in runs/eco_sat_count.rst. `make signoff RUN=NAME` names the run in the hand-off manifests. Other targets: `make cases`, `make model-check`, `make bench`, `make KIT=asap7 synth floorplan place cts global_route detail_route fill eco final views` (and `KIT=sg13g2`), `make KIT=asap7 own-checks`, `make KIT=asap7 scan-flush`, `make four-state`, `make formal`, `make drc-coverage`, `make pictures`, and for the ECO `make eco-source`, `make KIT=asap7 eco-synth eco-netlist eco-repair eco-route eco-fill eco-final eco-views eco-signoff eco-own-checks eco-scan-flush eco-views-commit eco-views-check eco-handoff eco-picture`. The views stage writes the LEF, Liberty and SPEF for the slow, typical and fast corners, the final netlist and the SDC of each mode to build/flow/KIT/views/; `make KIT=asap7 handoff` collects them with the GDS and a manifest into build/handoff/KIT/, and `make KIT=asap7 views-commit` renews the LEF and Liberty committed under views/KIT/, which sign-off holds to the built ones (views/KIT_eco_sat_count/ for the ECO levels).
 

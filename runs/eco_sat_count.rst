@@ -71,8 +71,9 @@ form, and where it was judged                               IHP, setup at the sl
 ==========================================================  ===========================  ======================
 
 In a full synthesis of the design with the release's script, the worst count path of form 3 holds 5 logic
-stages on IHP, against 20 for form 1. Placement estimates read released paths 0.05 to 0.6 ns (IHP) and some
-70 to 100 ps (ASAP7) worse than sign-off does, so they rank the forms and are not sign-off figures.
+stages on IHP, against 20 for form 1 (the flat netlist timed alone with 30 fF on every net). Placement
+estimates read released paths worse than sign-off did in release 1.1 (IHP ``sat_flags`` at -0.047 ns against
+at least +0.153 ns), so they rank the forms and are not sign-off figures.
 
 The netlist stage can also stop a copied cone at a released net that ``cec`` proves equal (cut points,
 eco/sat_count/reuse.py): on IHP 508 nets of the changed cones were proved equal to released nets and 112 of
@@ -88,8 +89,8 @@ every gate copied, the same                                 +0.033 ns           
 cut points, repair on extracted parasitics (5_4)            -0.576 ns; released          --
                                                             ``scratch`` and
                                                             ``sat_flags`` at -0.3 ns
-every gate copied, the same                                 -0.524 ns; released          +22.1 ps
-                                                            paths unchanged
+every gate copied, the same                                 -0.524 ns; the worst         +22.1 ps
+                                                            endpoints are ECO registers
 ==========================================================  ===========================  ======================
 
 Route of the changed nets (review finding C1)
@@ -230,11 +231,11 @@ frozen: ``cells_added`` 725, ``cells_removed`` 139, ``cells_resized`` 3, ``cells
 the scan flush of all eight chains (1,789 edges), the read-back of the committed views and the hand-off folder
 pass on the same database.
 
-IHP (the stages of 205098a; fill, final and views rerun with ac0a079's fill stage, which changes nothing on IHP;
-configuration and views of 3654020). Run eco-sat-count-ihp-3, 1,643 s at ``-j 8``: SIGNOFF OPEN, 29 checks
+IHP (the stages of 205098a; fill, final and views rerun with ac0a079's fill stage, whose IHP branch is as
+before; configuration and views of 3654020). Run eco-sat-count-ihp-3, 1,643 s at ``-j 8``: SIGNOFF OPEN, 29 checks
 passed, open: slack. Setup at the slow corner is -0.986 ns, in 48 of 20,375 endpoints: the skid state
 ``u_control.u_skid.slot0_full`` through the write decode copied from the patched netlist (16 gates, new cells
-beside the register block on wires of 20 to 54 fF) to the registered clear ``sat_count_clear[2]`` (-0.986 ns)
+beside the register block, with loads of up to 54 fF) to the registered clear ``sat_count_clear[2]`` (-0.986 ns)
 and ``[0]`` (-0.784 ns), and the copied read mux to the response register ``entry_value`` (-0.63 ns). The new
 leaf buffer that clocks the clear registers arrives 0.17 ns before the skid register's leaf. Everything else
 passes: hold +0.093 ns, gate simulation, equivalence, mutants (30 of 30, 18 of 20), coverage 100%, DRC with the
@@ -242,8 +243,8 @@ extra rules, LVS, antenna, IR drop 0.15%, port registers within 0.164 ns; frozen
 ``cells_removed`` 142, ``cells_resized`` 0, ``cells_moved`` 0, ``nets_rerouted`` 1,844 (goal 1,899: the 1,757
 nets of the two route lists and the 142 removed with their gates). The own checks, the scan flush of all eight
 chains (1,785 edges), the read-back of the committed views and the hand-off folder pass on the same database.
-The released write decode meets the clock (release 1.1, and the released ``sat_flags`` paths in this run); the
-misses are in the ECO's copies, which setup repair by sizes and Vt cannot recover.
+The released write decode met the clock in release 1.1; the misses are in the ECO's copies, which setup repair
+by sizes and Vt did not recover.
 
 The first patch's runs (f142c0c's records): ASAP7 eco-sat-count-asap7-2 SIGNOFF PASS at +27.1 ps; IHP
 eco-sat-count-ihp-2 SIGNOFF OPEN on slack, -2.203 ns in the counts, every other check and goal passing.
@@ -361,8 +362,8 @@ Open
 ----
 
 - IHP setup: the copied write decode and read mux miss the slow corner by up to 0.986 ns (signoff/pending). The
-  fix is physical: take the released decode as cut points with its own paths guarded (the cut-point run above
-  slowed released paths by 0.3 ns), place the clear registers by their inputs, clock the new leaves at the
+  fix is physical: take the released decode as cut points with its own paths guarded (in the cut-point run above
+  released ``scratch`` and ``sat_flags`` paths read -0.3 ns), place the clear registers by their inputs, clock the new leaves at the
   released arrival, and let repair buffer the ECO's own long nets; then a new ECO run.
 - Release 1.2's own run (``make signoff`` from a clean clone of the release commit, and ``--release`` on the
   four levels) has not been made. The ECO databases above come from stages rerun in the working checkout as

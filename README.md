@@ -86,7 +86,7 @@ Release 1.2, closed: the specification and interface of the counts (release 1.2 
 
 Release 1.2, open:
 
-- IHP: setup at the slow corner is -0.986 ns (signoff/pending). The write decode and read mux that the ECO copies from the patched netlist sit beside the register block on long wires, and the new leaf buffer clocks the clear registers 0.17 ns before the skid register; sizing and Vt alone cannot recover it. Next: the released decode taken as cut points with its own paths guarded, the clear registers placed by their inputs, the new leaves at the released clock arrival, and buffering of the ECO's own long nets, then the ECO again.
+- IHP: setup at the slow corner is -0.986 ns (signoff/pending). The write decode and read mux that the ECO copies from the patched netlist sit beside the register block with long wires, and the new leaf buffer clocks the clear registers 0.17 ns before the skid register; sizing and Vt alone cannot recover it. Next: the released decode taken as cut points with its own paths guarded, the clear registers placed by their inputs, the new leaves at the released clock arrival, and buffering of the ECO's own long nets, then the ECO again.
 - Release 1.2's own `make signoff` from a clean clone and the `--release` runs of the four levels have not been made.
 - The two mutants that survive the patched bench (a count that passes 0xFFFF, and E5's third nibble flag loaded on the wrong edges) lie in states no run reaches; `make formal` runs each as a copy of the block that fails the proof.
 

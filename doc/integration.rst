@@ -220,3 +220,5 @@ The chain order of release 1.2 is given by the ECO's chain list (build/eco/sat_c
 Only the changed nets are routed again. Every other net is held as special wiring in a scratch session read from the DEF, the changed nets are routed there, and their wires are copied into the database. Released nets whose wiring on the pin layers (ASAP7 M1 to M2, IHP Metal1 to Metal2) lies over a new cell or beside one of its pins are routed with them, since the router cannot reach a pin under held wiring; on ASAP7, M2 is held clear of the new cells' whole outlines, because its end-of-line keep-out reaches from a cell's own shapes. A held net that a remaining violation names, or that lies within ten tracks of a violation against a supply net, is routed in a further round. The frozen check's ``nets_rerouted`` counts all of them.
 
 Each repair runs on the ECO's own cells and changed nets only. New loads on a released net go behind a buffer of their own beside the released driver where they would break the fanout cap or lie far from the driver, setup is repaired by sizes and Vt, and hold by a buffer in front of each endpoint under the release's margin (20 ps on ASAP7, 0.1 ns on IHP), released endpoints included, since the new flip-flops on the clock leaves delay the capture of their neighbours by a few picoseconds. The frozen table's goal on ``nets_rerouted`` is the number of nets in the two route lists plus the nets that went with the removed gates, which the frozen check counts as rerouted.
+
+On ASAP7 the fill stage swaps the cells of the last setup misses to their faster-Vt twin on extracted parasitics (four cells in release 1.2, three of them released, which the frozen check counts as resized). On IHP the ECO level of release 1.2 is open on setup at the slow corner: the write decode and read mux that the ECO copies from the patched netlist miss it by up to 0.986 ns (signoff/pending, runs/eco_sat_count.rst).

@@ -93,6 +93,10 @@ ci: model
 # build/flow/KIT/stage_times.txt
 THREADS_asap7 := 8
 THREADS_sg13g2 := 4
+# the ECO stages: the IHP route of the changed nets takes most of an IHP ECO (two routes of 42 and 100 minutes
+# at four threads in run eco-sat-count-ihp-3), and runs mostly after ASAP7's chain, so it gets seven threads
+ECO_THREADS_asap7 := 8
+ECO_THREADS_sg13g2 := 7
 # both kits go from fill through the ECO stage (flow/eco.tcl, flow/eco_route.tcl) to final
 ECO_asap7 := 1
 ECO_sg13g2 := 1
@@ -111,7 +115,7 @@ signoff-chain-asap7 signoff-chain-sg13g2:
 	@kit=$(patsubst signoff-chain-%,%,$@); failed=0; \
 	$(MAKE) --no-print-directory signoff-kit-$$kit || failed=1; \
 	$(MAKE) --no-print-directory KIT=$$kit release-check-kit || failed=1; \
-	$(MAKE) --no-print-directory KIT=$$kit THREADS=$(THREADS_$(patsubst signoff-chain-%,%,$@)) ECO_NAME=sat_count eco-signoff || failed=1; \
+	$(MAKE) --no-print-directory KIT=$$kit THREADS=$(ECO_THREADS_$(patsubst signoff-chain-%,%,$@)) ECO_NAME=sat_count eco-signoff || failed=1; \
 	test $$failed -eq 0
 
 signoff:

@@ -48,7 +48,11 @@ ECO_RELEASED ?= $(FLOW_OUT)
 # against +0.033 ns; runs/eco_sat_count.rst)
 ECO_REUSE_asap7 := off
 ECO_REUSE_sg13g2 := off
-ECO_NETLIST_SCRIPTS := $(ECO_DIR)/netlist.py $(ECO_DIR)/changed.py $(ECO_DIR)/reuse.py $(ECO_DIR)/edit.py $(ECO_DIR)/check.py
+# IHP: the ECO's cells placed again by timing-driven global placement among the locked released cells (place.tcl);
+# ASAP7's ECO cells keep edit.py's placement, which met every target there (run eco-sat-count-asap7-4)
+ECO_PLACE_sg13g2 := $(ECO_DIR)/place.tcl
+ECO_NETLIST_SCRIPTS := $(ECO_DIR)/netlist.py $(ECO_DIR)/changed.py $(ECO_DIR)/reuse.py $(ECO_DIR)/edit.py $(ECO_DIR)/check.py \
+	$(ECO_PLACE_$(KIT))
 ECO_NETLIST_HASH := $(call flow_hash,$(ECO_SYNTH_HASH)$(if $(filter off,$(ECO_REUSE_$(KIT))), reuse-off),$(wildcard $(ECO_RELEASED)/6_final.odb $(ECO_RELEASED)/1_synth.v) $(ECO_NETLIST_SCRIPTS) $(FLOW_SETTINGS))
 ECO_NETLIST_STAMP := $(ECO_OUT)/5_1_eco_netlist.$(ECO_NETLIST_HASH).stamp
 ECO_PYTHON_OPENROAD := openroad -python -exit -no_init -threads $(THREADS)
@@ -69,6 +73,8 @@ $(ECO_NETLIST_STAMP): $(ECO_SYNTH_STAMP) $(if $(filter $(FLOW_OUT),$(ECO_RELEASE
 	$(call eco_timed,5_1_eco_netlist,$(ECO_PYTHON_OPENROAD) $(ECO_DIR)/edit.py --kit $(KIT) --released $(ECO_RELEASED)/6_final.odb \
 		--netlist $(ECO_OUT)/1_synth.v --changed $(ECO_OUT)/5_1_eco_netlist.registers --reuse $(ECO_OUT)/5_1_eco_netlist.reuse --out $(ECO_OUT) \
 		> $(ECO_OUT)/5_1_eco_netlist.log 2>&1 || { tail -20 $(ECO_OUT)/5_1_eco_netlist.log; false; })
+	$(if $(ECO_PLACE_$(KIT)),$(call eco_timed,5_1_eco_place,$(ECO_ENV) $(OPENROAD) -log $(ECO_OUT)/5_1_eco_place.log \
+		$(ECO_PLACE_$(KIT)) > /dev/null || { tail -20 $(ECO_OUT)/5_1_eco_place.log; false; }))
 	$(call eco_timed,5_1_eco_check,{ $(ECO_PYTHON_OPENROAD) $(ECO_DIR)/check.py --kit $(KIT) --released $(ECO_RELEASED)/6_final.odb \
 		--eco $(ECO_OUT)/5_1_eco_netlist.odb --chains $(ECO_OUT)/5_1_eco_netlist.chains --nets $(ECO_OUT)/5_1_eco_netlist.nets \
 		> $(ECO_OUT)/5_1_eco_check.log 2>&1; result=$$?; grep '^eco check\|^FAIL' $(ECO_OUT)/5_1_eco_check.log; test $$result -eq 0; })

@@ -41,7 +41,7 @@ except = [
 # nets_rerouted goal (eco/sat_count/frozen.py)
 # no released cell moves, and only the nets that the ECO's two route stages were given get new wires (the nets
 # whose pins the netlist stage and the two repairs changed, the released nets whose pin-layer wiring lay over a
-# new cell or beside its pins, and the held nets that a route fault named: 5_6_eco_fill.routed, 1,676),
+# new cell or beside its pins, and the held nets that a route fault named: 5_6_eco_fill.routed, 1,674),
 # besides the 142 nets that went with the removed gates, which the frozen check counts as rerouted
 [[goal]]
 figure = "cells_moved"
@@ -49,7 +49,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1818
+max = 1816
 # end of the nets_rerouted goal
 
 [[mode]]

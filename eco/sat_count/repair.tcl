@@ -127,16 +127,29 @@ if {[catch {repair_design} message]} {
 report_slack design_repaired
 
 # setup with scan_en low as in functional mode, hold with scan_en free for both modes
-# the margins are those of the release's own ECO stage, so that sign-off keeps the release's targets
-set setup_target [expr {$kit eq "asap7" ? 40.0 : 0.0}]
+# the margins are those of the release's own ECO stage, so that sign-off keeps the release's targets, but for
+# IHP setup: sign-off's extraction read the worst path of the IHP ECO layout of run eco-sat-count-ihp-3 0.356 ns
+# slower than the flow's (-0.986 against -0.630 ns), so IHP repairs setup to a margin of 0.4 ns
+set setup_target [expr {$kit eq "asap7" ? 40.0 : 0.4}]
 set hold_target [expr {$kit eq "asap7" ? 20.0 : 0.10}]
 set_case_analysis 0 [get_ports scan_en]
 # sizes and Vt only: buffering strung chains of twenty buffers onto the count flops' outputs on placement
 # estimates and stopped on extracted ones (RSZ-0074), and a pin swap tried to rewire a released cell (ODB-0370)
 # the resizer can stop on a net whose global route it cannot rebuild (RSZ-0074), after its last pass over the
 # endpoints; its changes stand, and the stage goes on
-if {[catch {repair_timing -setup -setup_margin $setup_target -repair_tns 100 -skip_buffering -skip_pin_swap -skip_gate_cloning} message]} {
-    puts $report "setup repair stopped: $message"
+# IHP calls the repair again while a call gains, at most six times: on the placement of commit 86bf99d without a
+# margin, a second call took the placement-estimate setup from -0.086 ns, where the first had left it, to
+# +0.261 ns; with the 0.4 ns margin the first call reaches +0.261 ns there and the second gains nothing
+set setup_calls [expr {$kit eq "sg13g2" ? 6 : 1}]
+for {set call 1} {$call <= $setup_calls} {incr call} {
+    set call_start [sta::time_sta_ui [sta::worst_slack_scene slow max]]
+    if {[catch {repair_timing -setup -setup_margin $setup_target -repair_tns 100 -skip_buffering -skip_pin_swap -skip_gate_cloning} message]} {
+        puts $report "setup repair stopped: $message"
+    }
+    if {$setup_calls == 1} break
+    set call_end [sta::time_sta_ui [sta::worst_slack_scene slow max]]
+    puts $report [format "setup repair call %d: functional setup slow %.3f -> %.3f" $call $call_start $call_end]
+    if {$call_end <= $call_start || $call_end >= $setup_target} break
 }
 unset_case_analysis [get_ports scan_en]
 report_slack setup_repaired

@@ -202,7 +202,7 @@ Release 1.2: sat_count
 
 Release 1.2 adds the saturation counts E1_SAT_COUNT, E5_SAT_COUNT and E6_SAT_COUNT (0x18 to 0x1A) and reads ID revision 0x02 (*Interface*). It is the ECO sat_count on the release 1.1 databases of both kits. Its levels are ``ddc_asap7_eco_sat_count`` and ``ddc_sg13g2_eco_sat_count``, and its hand-off views are committed in views/asap7_eco_sat_count/ and views/sg13g2_eco_sat_count/. The record is runs/eco_sat_count.rst.
 
-Registers whose next state the patch changes are found by comparing each register's fan-in cone in the released and the patched netlists (structure, then random simulation, then ABC's ``cec``). Besides the 66 new flip-flops (the 48 count bits ``sat_count``, a flag per nibble ``sat_count_full`` that equals "the nibble is 0xF", and per band the registered clear ``sat_count_clear`` and the event of its edge ``sat_count_event``) these are 40 registers of the command path: the packet decoder's ``header_mapped`` and ``header_read_only``, and the response path's ``entry_value``, ``entry_status[8:9]`` and ``entry_has_value`` of both entries. Their cones are copied in from the patched netlist, and the released gates that then drive nothing are removed. The netlist stage can instead stop a cone at a released net that ``cec`` proves equal (eco/sat_count/reuse.py, switch ``ECO_REUSE_KIT`` in eco/eco.mk); both kits copy every cone gate, since the new loads on the released write decode cost more setup than the copies (runs/eco_sat_count.rst). The new flip-flops are the kits' scan flip-flops (ASAP7 ``SDFHx1_ASAP7_75t_R``, IHP ``sg13g2_sdfrbpq_1``), placed in free sites beside the register block without moving a released cell.
+Registers whose next state the patch changes are found by comparing each register's fan-in cone in the released and the patched netlists (structure, then random simulation, then ABC's ``cec``). Besides the 66 new flip-flops (the 48 count bits ``sat_count``, a flag per nibble ``sat_count_full`` that equals "the nibble is 0xF", and per band the registered clear ``sat_count_clear`` and the event of its edge ``sat_count_event``) these are 40 registers of the command path: the packet decoder's ``header_mapped`` and ``header_read_only``, and the response path's ``entry_value``, ``entry_status[8:9]`` and ``entry_has_value`` of both entries. Their cones are copied in from the patched netlist, and the released gates that then drive nothing are removed. The netlist stage can instead stop a cone at a released net that ``cec`` proves equal (eco/sat_count/reuse.py, switch ``ECO_REUSE_KIT`` in eco/eco.mk); both kits copy every cone gate, since the new loads on the released write decode cost more setup than the copies (runs/eco_sat_count.rst). The new flip-flops are the kits' scan flip-flops (ASAP7 ``SDFHx1_ASAP7_75t_R``, IHP ``sg13g2_sdfrbpq_1``), placed in free sites beside the register block without moving a released cell. On IHP, where the ECO's 730 cells need a region of about 220 x 430 um, they are then placed again by global placement of the ECO's cells alone among the locked released cells, legalization and ``improve_placement`` (eco/sat_count/place.tcl), which keeps the copied write decode and read mux together.
 
 The counts step a nibble at a time and the clear from the write decode loads one flip-flop per band, because the release's synthesis script maps a 16-bit increment as a ripple of about 20 gates, which missed the IHP clock by 2.2 ns, and because the write decode arrives late in the cycle. Until the edge after a clear the count reads as that clear's own event, and at that edge the count register restarts from it, so a read sees the count that the interface defines at every edge (``make formal`` proves it at the read port).
 
@@ -219,6 +219,6 @@ The chain order of release 1.2 is given by the ECO's chain list (build/eco/sat_c
 
 Only the changed nets are routed again. Every other net is held as special wiring in a scratch session read from the DEF, the changed nets are routed there, and their wires are copied into the database. Released nets whose wiring on the pin layers (ASAP7 M1 to M2, IHP Metal1 to Metal2) lies over a new cell or beside one of its pins are routed with them, since the router cannot reach a pin under held wiring; on ASAP7, M2 is held clear of the new cells' whole outlines, because its end-of-line keep-out reaches from a cell's own shapes. A held net that a remaining violation names, or that lies within ten tracks of a violation against a supply net, is routed in a further round. The frozen check's ``nets_rerouted`` counts all of them.
 
-Each repair runs on the ECO's own cells and changed nets only. New loads on a released net go behind a buffer of their own beside the released driver where they would break the fanout cap or lie far from the driver, setup is repaired by sizes and Vt, and hold by a buffer in front of each endpoint under the release's margin (20 ps on ASAP7, 0.1 ns on IHP), released endpoints included, since the new flip-flops on the clock leaves delay the capture of their neighbours by a few picoseconds. The frozen table's goal on ``nets_rerouted`` is the number of nets in the two route lists plus the nets that went with the removed gates, which the frozen check counts as rerouted.
+Each repair runs on the ECO's own cells and changed nets only. New loads on a released net go behind a buffer of their own beside the released driver where they would break the fanout cap or lie far from the driver, setup is repaired by sizes and Vt (on IHP to a 0.4 ns margin, since sign-off's extraction of the slow corner reads the ECO's paths 0.2 to 0.36 ns slower than the flow's nominal one), and hold by a buffer in front of each endpoint under the release's margin (20 ps on ASAP7, 0.1 ns on IHP), released endpoints included, since the new flip-flops on the clock leaves delay the capture of their neighbours by a few picoseconds. The frozen table's goal on ``nets_rerouted`` is the number of nets in the two route lists plus the nets that went with the removed gates, which the frozen check counts as rerouted.
 
-On ASAP7 the fill stage swaps the cells of the last setup misses to their faster-Vt twin on extracted parasitics (four cells in release 1.2, three of them released, which the frozen check counts as resized). On IHP the ECO level of release 1.2 is open on setup at the slow corner: the write decode and read mux that the ECO copies from the patched netlist miss it by up to 0.986 ns (signoff/pending, runs/eco_sat_count.rst).
+On ASAP7 the fill stage swaps the cells of the last setup misses to their faster-Vt twin on extracted parasitics (four cells in release 1.2, three of them released, which the frozen check counts as resized). On IHP the ECO's cells are placed again by place.tcl and setup is repaired to a 0.4 ns margin; the IHP ECO level meets setup at the slow corner at +0.131 ns, on released paths (run eco-sat-count-ihp-5, runs/eco_sat_count.rst).

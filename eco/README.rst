@@ -15,14 +15,17 @@ stage                       script                 action
 ==========================  =====================  ==========================================================================
 1_synth                     flow/synth.tcl         the patched copy through the release's synthesis script
 5_1_eco_netlist             changed.py, reuse.py,  registers whose next state changed (cone comparison, random simulation and
-                            edit.py, check.py      ABC cec), their fan-in cones copied into the released database, dead gates
-                                                   removed, new scan flops placed beside the register block, stitched where
+                            edit.py, check.py,     ABC cec), their fan-in cones copied into the released database, dead gates
+                            place.tcl (IHP)        removed, new scan flops placed beside the register block, stitched where
                                                    each chain passes nearest with lengths kept within one, clocked on ungated
                                                    leaves; wires of changed nets destroyed. reuse.py lists the nets of the
                                                    patched cones that cec proves equal to released nets (cut points); the
                                                    switch ECO_REUSE_KIT in eco/eco.mk is off on both kits, since the new
-                                                   loads on the released write decode cost setup
-5_2_eco_repair              repair.tcl             setup on placement estimates, new cells and changed nets only
+                                                   loads on the released write decode cost setup. On IHP, place.tcl
+                                                   then places the ECO's cells again by global placement among the
+                                                   locked released cells, legalization and improve_placement
+5_2_eco_repair              repair.tcl             setup on placement estimates, new cells and changed nets only (IHP:
+                                                   to a 0.4 ns margin, repeated while it gains)
 5_3_eco_route               route.py,              the changed nets routed in a scratch session from the DEF with every other
                             route_splice.py        net held as special wiring, and their wires spliced into the database
 5_4_eco_repair              repair.tcl             setup and hold on extracted parasitics, new cells and changed nets only
@@ -33,4 +36,4 @@ stage                       script                 action
                             flow/views.tcl
 ==========================  =====================  ==========================================================================
 
-``make KIT=asap7 ECO_NAME=sat_count eco`` runs them all after the released stages; ``eco-signoff``, ``eco-own-checks``, ``eco-scan-flush``, ``eco-views-check`` and ``eco-handoff`` follow, and ``make signoff`` runs the whole chain for both kits.
+``make KIT=asap7 ECO_NAME=sat_count eco`` runs them all after the released stages (``make signoff`` runs the ECO stages with eight threads on ASAP7 and seven on IHP, and their routes depend on that count); ``eco-signoff``, ``eco-own-checks``, ``eco-scan-flush``, ``eco-views-check`` and ``eco-handoff`` follow, and ``make signoff`` runs the whole chain for both kits.

@@ -341,6 +341,36 @@ judged markers. Cell counts include taps, ties, clock and repair buffers but not
      - 72,601
      - 0.018
      - eco_sat_count.rst
+   * - eco-sat-count-ihp-4
+     - IHP
+     - 45f7a73 with the sat_count patch of 205098a, stages of 86bf99d (the ECO's cells placed again by
+       place.tcl)
+     - ECO sat_count on release-1.1's database, routed held-wire; SIGNOFF OPEN on slack (4 endpoints, the copied
+       write decode)
+     - -0.135
+     - -0.322 (sign-off)
+     - 0.095
+     - --
+     - 0 / 0
+     - 1,286,234
+     - 72,561
+     - 0.018
+     - eco_sat_count.rst
+   * - eco-sat-count-ihp-5
+     - IHP
+     - 45f7a73 with the sat_count patch of 205098a, netlist stage of 86bf99d, repair to a 0.4 ns margin of
+       b426376 (script differing in a comment only)
+     - ECO sat_count on release-1.1's database, routed held-wire; every setup and hold item passes; SIGNOFF
+       FAIL only on the pending row that b426376 removes
+     - 0.131
+     - 0
+     - 0.095
+     - --
+     - 0 / 0
+     - 1,286,286
+     - 72,563
+     - 0.018
+     - eco_sat_count.rst
 
 ASAP7 leakage recovery
 ----------------------

@@ -93,6 +93,40 @@ every gate copied, the same                                 -0.524 ns; the worst
                                                             endpoints are ECO registers
 ==========================================================  ===========================  ======================
 
+IHP: placement of the ECO's cells
+---------------------------------
+
+The netlist stage (edit.py) puts each new cell at the mean of its neighbours' places and legalizes all of them
+at once. On IHP the 730 new cells need a region of about 220 x 430 um among the released cells, and that
+single legalization scattered the copied write decode and read mux over it: in run eco-sat-count-ihp-3 their
+nets came out 60 to 210 um long on routes of one or two loads, and setup missed the slow corner by 0.986 ns.
+Since 86bf99d the IHP netlist stage ends with eco/sat_count/place.tcl: every filler lifted, every released
+cell locked, global placement of the ECO's cells alone (target density 0.8), legalization and
+``improve_placement``, then every filler put back where no ECO cell lies. ASAP7 keeps edit.py's placement, and
+its stage keys are unchanged. Trials on the same netlist database (the one of eco-sat-count-ihp-3), functional
+setup at the slow corner on placement estimates before any repair:
+
+==========================================================  ==================  ======================
+placement of the 730 new IHP cells                          setup, estimates    ECO nets' half-
+                                                                                perimeter wirelength
+==========================================================  ==================  ======================
+edit.py (mean of neighbours, one legalization)              -0.989 ns           102,739 um
+global placement, density 0.8, then legalization            -0.394 ns           63,575 um
+the same, then ``improve_placement`` (place.tcl)            -0.159 ns           61,693 um
+routability-driven global placement, then the same          -0.129 ns           62,181 um
+density 0.6, then legalization and ``improve_placement``    -0.531 ns           62,573 um
+timing-driven global placement                              stopped, EST-0104   --
+==========================================================  ==================  ======================
+
+Timing-driven global placement of the installed OpenROAD stops on EST-0104 (inconsistent parasitics state)
+with and without ``-keep_resize_below_overflow 0``, and without that option it keeps the resizer's changes to
+the netlist, which the ECO cannot allow on released cells; the routability-driven run added no inflation and
+differed from the plain one by 30 ps, so the plain one was kept. On the timing-driven trial's database every
+released cell was compared place by place with the netlist stage's, and none had moved; sign-off's frozen check
+compares every place of the ECO layouts. With the compact placement the held-wire routes
+need one round each and take 433 s and 110 s at seven threads, against 2,544 s and 5,992 s at four threads
+before, and the whole IHP ECO runs in about 25 minutes.
+
 Route of the changed nets (review finding C1)
 ---------------------------------------------
 
@@ -185,6 +219,13 @@ and on extracted parasitics it stopped with RSZ-0074 and a pin swap tried to rew
 (ODB-0370). Hold is mended by a buffer (``BUFx2_ASAP7_75t_R``, ``sg13g2_buf_1``) in front of every endpoint
 under the margin of the release's ECO stage (20 ps, 0.1 ns), released endpoints included.
 
+The setup margin is the release's ECO stage's on ASAP7 (40 ps). On IHP it is 0.4 ns since b426376 (0 before):
+sign-off's extraction of the slow corner takes the nominal rules' capacitance times 1.12, and it read the worst
+ECO path 0.356 ns (eco-sat-count-ihp-3) and 0.219 ns (eco-sat-count-ihp-4) slower than the flow's nominal
+extraction. IHP also calls the repair again while a call gains, at most six times: on the placement of
+86bf99d without a margin, a second call took the placement-estimate setup from -0.086 ns to +0.261 ns (a trial
+on that stage's database); with the margin, the first call reaches +0.261 ns and the second gains nothing.
+
 On ASAP7 the fill stage then swaps cells of the worst setup path to their faster-Vt twin (RVT to LVT, LVT to
 SLVT; same footprint, pins and wires) on parasitics extracted from the routed layout, until the flow's own
 setup reaches +36 ps, taking back a swap that lowers hold. The released write decode to ``scratch`` and
@@ -195,18 +236,23 @@ new cells are longer. Four swaps took it to +37.3 ps: the released buffers ``pla
 the released ``_72253_`` (``AND3x1`` LVT to SLVT). The three released cells are the frozen check's
 ``cells_resized``.
 
-=========================================================  ==============  ==============
-repair (flow's own timing)                                 ASAP7           IHP
-=========================================================  ==============  ==============
-new-load buffers before the first repair                   23              116
-setup, slow corner, after the first repair (estimates)     -7.8 ps         +0.033 ns
-setup, slow corner, before and after the second repair     +12.8 / +22.1   -1.449 / -0.524
-                                                           ps              ns
-hold buffers of the second repair                          114             3
-hold, fast corner, after the second repair                 +20.0 ps        +0.084 ns
-setup after the second route, before and after Vt swaps    +13.3 / +37.3   --
+=========================================================  ==============  ==============  ==============
+repair (flow's own timing)                                 ASAP7           IHP, ihp-3      IHP, ihp-5
+=========================================================  ==============  ==============  ==============
+placement of the ECO's cells                               edit.py         edit.py         place.tcl
+new-load buffers before the first repair                   23              116             90
+setup, slow corner, before and after the first repair      -23.2 / -7.8    -0.854 /        +0.067 /
+(estimates)                                                ps              +0.033 ns       +0.261 ns
+setup, slow corner, before and after the second repair     +12.8 / +22.1   -1.449 /        +0.319 /
+                                                           ps              -0.524 ns       +0.319 ns
+hold buffers of the second repair                          114             3               3
+hold, fast corner, after the second repair                 +20.0 ps        +0.084 ns       +0.102 ns
+setup after the second route, before and after Vt swaps    +13.3 / +37.3   --              --
                                                            ps
-=========================================================  ==============  ==============
+setup on the final layout, flow's nominal extraction       +37.3 ps (Vt    -0.630 ns       +0.320 ns
+                                                           swap stage)                     (released
+                                                                                           ``e5_i[4]``)
+=========================================================  ==============  ==============  ==============
 
 Sign-off
 --------
@@ -246,15 +292,32 @@ chains (1,785 edges), the read-back of the committed views and the hand-off fold
 The released write decode met the clock in release 1.1; the misses are in the ECO's copies, which setup repair
 by sizes and Vt did not recover.
 
+IHP with the ECO's cells placed by place.tcl (the stages of 86bf99d). Run eco-sat-count-ihp-4, at ``-j 8``:
+SIGNOFF OPEN, 29 checks passed, open: slack. Setup at the slow corner is -0.135 ns in 4 of 20,375 endpoints,
+the worst again ``slot0_full`` to ``sat_count_clear[2]``, where the flow's nominal extraction had read
++0.084 ns; hold +0.095 ns; frozen: ``cells_added`` 851, ``cells_removed`` 142, ``cells_resized`` 0,
+``cells_moved`` 0, ``nets_rerouted`` 1,774 (goal 1,818); every other check as in eco-sat-count-ihp-3.
+
+IHP with the setup repair of b426376 (0.4 ns margin, repeated calls; the netlist stage of 86bf99d, the stages
+from the first repair on run from a repair script that differs from b426376's in a comment only). Run
+eco-sat-count-ihp-5, at ``-j 8``: every one of the 30 setup and hold items passes, setup +0.131 ns at the slow
+corner (the worst paths are released: ``u_lane_e1.hb3_i[10]``, ``e5_i[4]``, ``scratch[17]``) and hold
++0.095 ns at the fast corner; the verdict is SIGNOFF FAIL on one item alone, the pending row of the IHP ECO
+level's slack, which the run read at its start and b426376 removes ("nothing fails under the pending row").
+Frozen: ``cells_added`` 851, ``cells_removed`` 142, ``cells_resized`` 0, ``cells_moved`` 0,
+``nets_rerouted`` 1,772 (goal 1,816: the 1,674 nets of the two route lists and the 142 removed with their
+gates); router violations 0, DRC 0, LVS, antenna, IR drop 0.15%, port registers within 0.177 ns, mutants 30 of
+30 and 18 of 20, coverage 100%, every other check passing.
+
 The first patch's runs (f142c0c's records): ASAP7 eco-sat-count-asap7-2 SIGNOFF PASS at +27.1 ps; IHP
 eco-sat-count-ihp-2 SIGNOFF OPEN on slack, -2.203 ns in the counts, every other check and goal passing.
 
 Before and after
 ----------------
 
-Release 1.1 is run release-1.1; release 1.2 is the ECO runs above (ASAP7 eco-sat-count-asap7-4), with the own
-checks (``make KIT=KIT eco-own-checks``) and the scan flush (``make KIT=KIT eco-scan-flush``) on the same final
-databases; IHP eco-sat-count-ihp-3 ends in SIGNOFF OPEN on slack.
+Release 1.1 is run release-1.1; release 1.2 is the ECO runs above (ASAP7 eco-sat-count-asap7-4, IHP
+eco-sat-count-ihp-5), with the own checks (``make KIT=KIT eco-own-checks``) and the scan flush (``make KIT=KIT
+eco-scan-flush``) on the same final databases.
 
 .. list-table::
    :header-rows: 1
@@ -268,12 +331,12 @@ databases; IHP eco-sat-count-ihp-3 ends in SIGNOFF OPEN on slack.
      - +38.9 ps
      - +37.3 ps
      - +0.153 ns
-     - -0.986 ns
+     - +0.131 ns
    * - hold, fast corner, both modes
      - +12.2 ps
      - +10.2 ps
      - +0.086 ns
-     - +0.093 ns
+     - +0.095 ns
    * - clock insertion, slow corner (own check)
      - 309.9 ps
      - 310.4 ps
@@ -283,12 +346,12 @@ databases; IHP eco-sat-count-ihp-3 ends in SIGNOFF OPEN on slack.
      - 28.0 ps
      - 27.7 ps
      - 0.186 ns
-     - 0.164 ns
+     - 0.177 ns
    * - workload power
      - 28.10 mW
      - 28.27 mW
      - 136.3 mW
-     - 137.4 mW
+     - 137.3 mW
    * - leakage, TT 25 C
      - 0.0133 mW
      - 0.0134 mW
@@ -308,7 +371,7 @@ databases; IHP eco-sat-count-ihp-3 ends in SIGNOFF OPEN on slack.
      - 60,403
      - 60,989
      - 71,851
-     - 72,601
+     - 72,563
    * - registers
      - 10,149
      - 10,215
@@ -340,34 +403,38 @@ drivers.
 Wall time
 ---------
 
-Seconds per stage of the runs above, from build/eco/sat_count/KIT/stage_times.txt (ASAP7 at 8 threads, IHP at
-4). The route stages include the scratch session's pin access, global and detailed route and, on IHP, the
-diode rounds.
+Seconds per stage of the runs above, from build/eco/sat_count/KIT/stage_times.txt (ASAP7 eco-sat-count-asap7-4
+at 8 threads; IHP at 4 threads for eco-sat-count-ihp-3, at 7 for eco-sat-count-ihp-5, whose stages from the
+first repair on and whose sign-off run shared the machine with other runs, and whose synthesis and netlist
+stage are those of the runs before it). The route stages include the scratch session's pin access, global and detailed route
+and, on IHP, the diode rounds.
 
-==============================================  ==============  ==============
-stage                                           ASAP7           IHP
-==============================================  ==============  ==============
-synthesis of the patched copy                   239             136
-netlist: registers, edit, check                 48 + 25 + 15    68 + 17 + 14
-repair on placement estimates                   255             194
-route list, route, splice                       17 + 725 + 8    16 + 2,544 + 6
-extraction, repair on extracted parasitics      44 + 356        32 + 230
-route list, route, splice                       17 + 955 + 7    19 + 5,992 + 5
-wiring compare, extraction, Vt swaps and fill   33 + 44 + 95    28 + -- + 15
-final, views                                    89 + 189        68 + 149
-whole sign-off run                              796             1,643
-==============================================  ==============  ==============
+==============================================  ==============  ==============  ==============
+stage                                           ASAP7           IHP, ihp-3      IHP, ihp-5
+==============================================  ==============  ==============  ==============
+synthesis of the patched copy                   239             136             136
+netlist: registers, edit, place (IHP), check    48 + 25 + -- +  68 + 17 + -- +  60 + 14 + 64 +
+                                                15              14              13
+repair on placement estimates                   255             194             146
+route list, route, splice                       17 + 725 + 8    16 + 2,544 + 6  18 + 472 + 7
+extraction, repair on extracted parasitics      44 + 356        32 + 230        31 + 194
+route list, route, splice                       17 + 955 + 7    19 + 5,992 + 5  15 + 107 + 5
+wiring compare, extraction, Vt swaps and fill   33 + 44 + 95    28 + -- + 15    29 + -- + 14
+final, views                                    89 + 189        68 + 149        65 + 154
+whole sign-off run                              796             1,643           1,593
+==============================================  ==============  ==============  ==============
 
 Open
 ----
 
-- IHP setup: the copied write decode and read mux miss the slow corner by up to 0.986 ns (signoff/pending). The
-  fix is physical: take the released decode as cut points with its own paths guarded (in the cut-point run above
-  released ``scratch`` and ``sat_flags`` paths read -0.3 ns), place the clear registers by their inputs, clock the new leaves at the
-  released arrival, and let repair buffer the ECO's own long nets; then a new ECO run.
+- No run has yet signed off the IHP ECO level with SIGNOFF PASS: eco-sat-count-ihp-5 met every setup and hold
+  item but read the pending row of its slack, which b426376 removes. IHP's setup margin over sign-off is
+  +0.131 ns, on released paths; the ECO's own endpoints lie above +0.4 ns in the flow's timing.
 - Release 1.2's own run (``make signoff`` from a clean clone of the release commit, and ``--release`` on the
-  four levels) has not been made. The ECO databases above come from stages rerun in the working checkout as
-  the patch and scripts changed, so the clean-clone run is the one that binds.
+  four levels) has not been completed. The ECO databases above come from stages rerun in the working checkout
+  as the patch and scripts changed, so the clean-clone run is the one that binds. The ASAP7 databases of the
+  first repair, the first route and the second repair were rebuilt from b426376's scripts with the same
+  SHA-256 as in eco-sat-count-asap7-4; the stages after them were not rerun in the working checkout.
 - ASAP7 hold at the fast corner is +10.2 ps, 0.2 ps over the release's +10 ps goal.
 - The two mutants that survive the patched bench (95, a count that passes 0xFFFF, and 101, E5's third nibble
   flag loaded on the wrong edges) are caught only by ``make formal``'s copies of them; a bench run that

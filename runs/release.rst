@@ -9,10 +9,12 @@ and hand-off folders of both releases, the four-state check on the released and 
 formal`` and ``make drc-coverage`` on the released and the ECO layouts.
 
 Its own run, one ``make signoff`` in a clean clone of the release commit followed by ``--release`` on the four
-levels, has not been made yet. The ECO levels were signed off in development runs only: the ASAP7 ECO level
-ends in SIGNOFF PASS with every release target met (run eco-sat-count-asap7-4), and the IHP ECO level ends in SIGNOFF OPEN on setup alone (run eco-sat-count-ihp-3, -0.986 ns in the copied write decode and read mux, signoff/pending); the
-figures are in runs/eco_sat_count.rst. The list of release-1.1 SHA-256 was checked against the release 1.1
-build of the working checkout (``make release-check``: every line OK).
+levels, has not been completed. The ECO levels were signed off in development runs only: the ASAP7 ECO level
+ends in SIGNOFF PASS with every release target met (run eco-sat-count-asap7-4), and on the IHP ECO level every
+setup and hold item passes (run eco-sat-count-ihp-5, setup +0.131 ns), whose verdict is SIGNOFF FAIL only on the
+pending row of its slack, read before b426376 removed it; the figures are in runs/eco_sat_count.rst. The list of
+release-1.1 SHA-256 was checked against the release 1.1 build of the working checkout (``make release-check``:
+every line OK).
 
 Release 1.1
 ===========

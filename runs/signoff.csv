@@ -51,15 +51,15 @@ ddc_sg13g2_eco_sat_count,bench_band_latency_spread_cycles,0
 ddc_sg13g2_eco_sat_count,bench_outputs_per_band_per_cycle,0.25
 ddc_sg13g2_eco_sat_count,bench_workload_window_end_ns,13301
 ddc_sg13g2_eco_sat_count,bench_workload_window_start_ns,964
-ddc_sg13g2_eco_sat_count,cell_area_um2,1.28701e+06
+ddc_sg13g2_eco_sat_count,cell_area_um2,1.28629e+06
 ddc_sg13g2_eco_sat_count,core_area_um2,1.99887e+06
 ddc_sg13g2_eco_sat_count,die_area_um2,2.02198e+06
 ddc_sg13g2_eco_sat_count,excepted_endpoints,0
 ddc_sg13g2_eco_sat_count,exceptions,2
-ddc_sg13g2_eco_sat_count,hold_slack_ns,0.093252
+ddc_sg13g2_eco_sat_count,hold_slack_ns,0.095247
 ddc_sg13g2_eco_sat_count,period_ns,6.024
-ddc_sg13g2_eco_sat_count,power_mw,137.361
-ddc_sg13g2_eco_sat_count,setup_slack_ns,-0.985541
+ddc_sg13g2_eco_sat_count,power_mw,137.336
+ddc_sg13g2_eco_sat_count,setup_slack_ns,0.131096
 ddc_sg13g2_eco_sat_count,synth_cells,131179
 ddc_sg13g2_eco_sat_count,timed_endpoints,40942
-ddc_sg13g2_eco_sat_count,wire_length_um,2.75706e+06
+ddc_sg13g2_eco_sat_count,wire_length_um,2.70199e+06

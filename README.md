@@ -1,6 +1,6 @@
 # Assemblage-DDC
 
-Release 1.2 adds a per-band count of saturated output samples (E1_SAT_COUNT, E5_SAT_COUNT and E6_SAT_COUNT at 0x18 to 0x1A) and ID revision 0x02, made as an ECO (sat_count) on the release 1.1 layouts of both kits with the released RTL and flow scripts unchanged (runs/eco_sat_count.rst). Its own run, `make signoff` from a clean clone of its commit followed by `--release` on the four levels, has not been made yet, so release 1.2 has no release commit. In the development runs named below, the ASAP7 ECO level ddc_asap7_eco_sat_count ends in SIGNOFF PASS (run eco-sat-count-asap7-4) with every release target met, setup +37.3 ps and hold +10.2 ps; the IHP ECO level ddc_sg13g2_eco_sat_count ends in SIGNOFF OPEN on setup alone (run eco-sat-count-ihp-3, -0.986 ns at the slow corner, signoff/pending): the write decode and read mux that the ECO copies from the patched netlist miss the slow corner, and every other check and goal passes.
+Release 1.2 adds a per-band count of saturated output samples (E1_SAT_COUNT, E5_SAT_COUNT and E6_SAT_COUNT at 0x18 to 0x1A) and ID revision 0x02, made as an ECO (sat_count) on the release 1.1 layouts of both kits with the released RTL and flow scripts unchanged (runs/eco_sat_count.rst). Its own run, `make signoff` from a clean clone of its commit followed by `--release` on the four levels, has not been completed, so release 1.2 has no release commit yet. In the development runs named below, the ASAP7 ECO level ddc_asap7_eco_sat_count ends in SIGNOFF PASS (run eco-sat-count-asap7-4) with every release target met, setup +37.3 ps and hold +10.2 ps; on the IHP ECO level ddc_sg13g2_eco_sat_count, with the ECO's cells placed again among the locked released cells and setup repaired to a 0.4 ns margin, every setup and hold item passes (run eco-sat-count-ihp-5: setup +0.131 ns on released paths, hold +0.095 ns), and the verdict is SIGNOFF FAIL only on the pending row of its slack, which the run read at its start and commit b426376 removes.
 
 Release 1.1 is commit 8a398f9, signed off by run release-1.1: `make signoff` from a clean clone of that commit, then `signoff run signoff/NAME.toml --release` on both levels (runs/release.rst). Its layouts are those of release 1.0 (commit bb48991, run release-1.0), rebuilt with every database's SHA-256 unchanged; it adds to `make signoff` the proof that the one surviving mutant changes no port value and the ASAP7 DRC deck on every window of the die. `make signoff` now rebuilds release 1.1 first and checks every database against the SHA-256 list of run release-1.1 (runs/release-1.1.sha256).
 
@@ -16,27 +16,27 @@ The RTL is frozen at 45f7a73 (runs/rtl_freeze.rst). The outline follows its cell
 
 ### Release 1.2: the ECO levels
 
-The ECO is held to exactly the release's limits and targets. Figures of the 1.2 columns come from the development runs of the ECO levels in the working checkout (ASAP7 run eco-sat-count-asap7-4, stages of 205098a and ac0a079, configuration and views of cfa394a; IHP run eco-sat-count-ihp-3, stages of 205098a and ac0a079, configuration and views of 3654020; runs/eco_sat_count.rst): the whole `signoff run` of each ECO level, and the own checks, the scan flush and the wiring compare on the same final databases. The 1.1 columns are run release-1.1's (below).
+The ECO is held to exactly the release's limits and targets. Figures of the 1.2 columns come from the development runs of the ECO levels in the working checkout (ASAP7 run eco-sat-count-asap7-4, stages of 205098a and ac0a079, configuration and views of cfa394a; IHP run eco-sat-count-ihp-5, netlist stage of 86bf99d and the repair of b426376, configuration and views of b426376; runs/eco_sat_count.rst): the whole `signoff run` of each ECO level, and the own checks, the scan flush and the wiring compare on the same final databases. The 1.1 columns are run release-1.1's (below).
 
 | target | limit | ASAP7 1.1 | ASAP7 1.2 | IHP 1.1 | IHP 1.2 |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN: slack |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL: the stale pending row of slack alone (every setup and hold item passes) |
 | release verdict (`--release`) | SIGNOFF PASS | SIGNOFF PASS | not run | SIGNOFF PASS | not run |
-| setup slack, func, slow corner | not negative (ASAP7 goal +30 ps) | +38.9 ps | +37.3 ps | +0.153 ns | -0.986 ns (the copied write decode and read mux) |
-| hold slack, fast corner, both modes | not negative (ASAP7 goal +10 ps) | +12.2 ps | +10.2 ps | +0.086 ns | +0.093 ns |
+| setup slack, func, slow corner | not negative (ASAP7 goal +30 ps) | +38.9 ps | +37.3 ps | +0.153 ns | +0.131 ns |
+| hold slack, fast corner, both modes | not negative (ASAP7 goal +10 ps) | +12.2 ps | +10.2 ps | +0.086 ns | +0.095 ns |
 | clock insertion, slow corner | 350 ps / 2.7 ns | 309.9 ps | 310.4 ps | 2.129 ns | 2.129 ns |
-| port registers from mean arrival, worst corner | 50 ps / 0.3 ns (ASAP7 goal 35 ps) | 28.0 ps | 27.7 ps | 0.186 ns | 0.164 ns |
+| port registers from mean arrival, worst corner | 50 ps / 0.3 ns (ASAP7 goal 35 ps) | 28.0 ps | 27.7 ps | 0.186 ns | 0.177 ns |
 | detailed route violations | none | 0 | 0 | 0 | 0 |
 | DRC | no marker | 0 judged, all 162 windows | 0 judged, all 162 windows over 17 draws (`make drc-coverage` on the ECO layout) | 0 | 0 |
 | LVS | match | pass | pass | pass | pass |
 | static IR drop | 2% / 3% | 1.30% | 1.30% | 0.15% | 0.15% |
-| workload power | recorded | 28.10 mW | 28.27 mW | 136.3 mW | 137.4 mW |
+| workload power | recorded | 28.10 mW | 28.27 mW | 136.3 mW | 137.3 mW |
 | leakage, TT 25 C | recorded | 0.0133 mW | 0.0134 mW | 0.017 mW | 0.018 mW |
 | ASAP7 Vt mix | SLVT at most 32%, RVT at least 30% | 0.03% SLVT, 96.74% RVT | 0.03% SLVT, 96.75% RVT | one Vt | one Vt |
-| placed cells | plan 45,000 / 29,000 | 60,403 | 60,989 | 71,851 | 72,601 |
-| cells added, removed, resized, moved (frozen) | moved: none | -- | 725, 139, 3, 0 | -- | 881, 142, 0, 0 |
-| nets rerouted (frozen) | goal from the route lists | -- | 1,725 (goal 1,775) | -- | 1,844 (goal 1,899) |
-| every other net's wiring as released | shape for shape | -- | 59,392 nets, byte for byte | -- | 70,284 nets, byte for byte |
+| placed cells | plan 45,000 / 29,000 | 60,403 | 60,989 | 71,851 | 72,563 |
+| cells added, removed, resized, moved (frozen) | moved: none | -- | 725, 139, 3, 0 | -- | 851, 142, 0, 0 |
+| nets rerouted (frozen) | goal from the route lists | -- | 1,725 (goal 1,775) | -- | 1,772 (goal 1,816) |
+| every other net's wiring as released | shape for shape | -- | 59,392 nets, byte for byte | -- | 70,337 nets, byte for byte |
 | scan chains within one, flush of all 8 | every bit | 1268/1269, pass | 1276/1277, pass | 1264/1265, pass | 1272/1273, pass |
 | coverage, mutants on the patched RTL | 90%; 85% / 70% | 100%; 100% / 100% | 100%; 100% / 90% | 100%; 100% / 100% | 100%; 100% / 90% (`make eco-function`) |
 | count stops at 0xFFFF, clear with event gives 1, reset gives 0 | proof | -- | proved (`make formal`, RTL) | -- | same RTL |
@@ -82,13 +82,13 @@ The placed cell counts exceed the plan on both kits at every FIR length. The cha
 
 ## Status
 
-Release 1.2, closed: the specification and interface of the counts (release 1.2 rows in the table of requests that meet), the RTL patch (counts that step by nibbles with a flag register per nibble, and the clear taken into a register of its own) and the patched model and bench (count checks on the saturation run, read and clear back to back, writes to the counts, the ID, counts after reset), coverage and mutants of both ECO levels (100%; 30 of 30 and 18 of 20), the proof of the counts' stop, clear and reset at the block's read port with copies that must fail (`make formal`), the ECO as make stages on both kits (eco/README.rst) with no released cell moved, eight or nine new flip-flops in each of the eight chains, new flip-flops on ungated leaves (one new ASAP7 and seven new IHP leaf buffers), setup and hold repair on the ECO's own cells and nets, Vt swaps of the last ASAP7 setup misses, the held-wire route that keeps every other net's wiring byte for byte on both kits (review finding C1), the ASAP7 ECO level signed off with every release target met, its views and hand-off folder, the design review rows C1 to C7 (doc/design_review.rst) and the integration notes.
+Release 1.2, closed: the specification and interface of the counts (release 1.2 rows in the table of requests that meet), the RTL patch (counts that step by nibbles with a flag register per nibble, and the clear taken into a register of its own) and the patched model and bench (count checks on the saturation run, read and clear back to back, writes to the counts, the ID, counts after reset), coverage and mutants of both ECO levels (100%; 30 of 30 and 18 of 20), the proof of the counts' stop, clear and reset at the block's read port with copies that must fail (`make formal`), the ECO as make stages on both kits (eco/README.rst) with no released cell moved, eight or nine new flip-flops in each of the eight chains, new flip-flops on ungated leaves (one new ASAP7 and seven new IHP leaf buffers), on IHP the ECO's cells placed again by global placement among the locked released cells, setup and hold repair on the ECO's own cells and nets, Vt swaps of the last ASAP7 setup misses, the held-wire route that keeps every other net's wiring byte for byte on both kits (review finding C1), the ASAP7 ECO level signed off with every release target met, every setup and hold item of the IHP ECO level met, their views and hand-off folders, the design review rows C1 to C7 (doc/design_review.rst) and the integration notes.
 
 Release 1.2, open:
 
-- IHP: setup at the slow corner is -0.986 ns (signoff/pending). The write decode and read mux that the ECO copies from the patched netlist sit beside the register block with long wires, and the new leaf buffer clocks the clear registers 0.17 ns before the skid register; sizing and Vt alone cannot recover it. Next: the released decode taken as cut points with its own paths guarded, the clear registers placed by their inputs, the new leaves at the released clock arrival, and buffering of the ECO's own long nets, then the ECO again.
-- Release 1.2's own `make signoff` from a clean clone and the `--release` runs of the four levels have not been made.
+- Release 1.2's own `make signoff` from a clean clone and the `--release` runs of the four levels have not been completed, so no run has signed off the IHP ECO level with SIGNOFF PASS: its last development run (eco-sat-count-ihp-5) passed every setup and hold item but failed on the pending row of its slack, which it read before b426376 removed it.
 - The two mutants that survive the patched bench (a count that passes 0xFFFF, and E5's third nibble flag loaded on the wrong edges) lie in states no run reaches; `make formal` runs each as a copy of the block that fails the proof.
+- The interface's row for a status read at the edge of an event (release 1.1) and the row for a count read at an event's edge (release 1.2) are worded from different edges and are not reconciled.
 
 Release 1.1:
 
@@ -104,7 +104,7 @@ Open, with what is known:
 - No clock-path transition limit is set in the SDC, so the own clock-slew check is not applicable; sign-off's clock check limits clock-pin slew.
 - The three SPEF files of each kit's hand-off come from the kit's one set of extraction rules and are the same.
 
-signoff/pending holds the IHP ECO level's setup at the slow corner.
+signoff/pending is empty and has been removed: no item of any level is listed as pending.
 
 ## Building and testing
 

@@ -221,4 +221,4 @@ Only the changed nets are routed again. Every other net is held as special wirin
 
 Each repair runs on the ECO's own cells and changed nets only. New loads on a released net go behind a buffer of their own beside the released driver where they would break the fanout cap or lie far from the driver, setup is repaired by sizes and Vt (on IHP to a 0.4 ns margin, since sign-off's extraction of the slow corner reads the ECO's paths 0.2 to 0.36 ns slower than the flow's nominal one), and hold by a buffer in front of each endpoint under the release's margin (20 ps on ASAP7, 0.1 ns on IHP), released endpoints included, since the new flip-flops on the clock leaves delay the capture of their neighbours by a few picoseconds. The frozen table's goal on ``nets_rerouted`` is the number of nets in the two route lists plus the nets that went with the removed gates, which the frozen check counts as rerouted.
 
-On ASAP7 the fill stage swaps the cells of the last setup misses to their faster-Vt twin on extracted parasitics (four cells in release 1.2, three of them released, which the frozen check counts as resized). On IHP the ECO's cells are placed again by place.tcl and setup is repaired to a 0.4 ns margin; the IHP ECO level meets setup at the slow corner at +0.131 ns, on released paths (run eco-sat-count-ihp-5, runs/eco_sat_count.rst).
+On ASAP7 the fill stage swaps the cells of the last setup misses to their faster-Vt twin on extracted parasitics (four cells in release 1.2, three of them released, which the frozen check counts as resized). On IHP the ECO's cells are placed again by place.tcl and setup is repaired to a 0.4 ns margin; the IHP ECO level meets setup at the slow corner at +0.131 ns, on released paths (run release-1.2, runs/release.rst).

@@ -371,6 +371,36 @@ judged markers. Cell counts include taps, ties, clock and repair buffers but not
      - 72,563
      - 0.018
      - eco_sat_count.rst
+   * - release-1.2
+     - ASAP7
+     - 45f7a73 with the sat_count patch, flow and ECO scripts of b426376
+     - ``make signoff`` from a clean clone: release-1.1 rebuilt with equal databases (SIGNOFF PASS, ``--release``
+       PASS), then the ECO level with databases equal to eco-sat-count-asap7-4's; SIGNOFF PASS, ``--release``
+       PASS
+     - 0.037
+     - 0
+     - 0.010
+     - --
+     - 0 / 0
+     - 9,665
+     - 60,989
+     - 0.013
+     - release.rst
+   * - release-1.2
+     - IHP
+     - 45f7a73 with the sat_count patch, flow and ECO scripts of b426376
+     - ``make signoff`` from a clean clone: release-1.1 rebuilt with equal databases (SIGNOFF PASS, ``--release``
+       PASS), then the ECO level with databases equal to eco-sat-count-ihp-5's; SIGNOFF PASS, ``--release``
+       PASS
+     - 0.131
+     - 0
+     - 0.095
+     - --
+     - 0 / 0
+     - 1,286,286
+     - 72,563
+     - 0.018
+     - release.rst
 
 ASAP7 leakage recovery
 ----------------------

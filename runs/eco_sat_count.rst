@@ -309,14 +309,19 @@ Frozen: ``cells_added`` 851, ``cells_removed`` 142, ``cells_resized`` 0, ``cells
 gates); router violations 0, DRC 0, LVS, antenna, IR drop 0.15%, port registers within 0.177 ns, mutants 30 of
 30 and 18 of 20, coverage 100%, every other check passing.
 
+Release run release-1.2 (``make signoff`` in a clean clone of b426376, runs/release.rst) made both ECOs again
+from release 1.1's rebuilt databases: every ECO database, from the patched synthesis netlist to the final
+database and DEF, has the same SHA-256 as in eco-sat-count-asap7-4 and eco-sat-count-ihp-5, and both ECO levels
+end in SIGNOFF PASS there (ASAP7 28 checks passed, IHP 29), and in SIGNOFF PASS with ``--release``.
+
 The first patch's runs (f142c0c's records): ASAP7 eco-sat-count-asap7-2 SIGNOFF PASS at +27.1 ps; IHP
 eco-sat-count-ihp-2 SIGNOFF OPEN on slack, -2.203 ns in the counts, every other check and goal passing.
 
 Before and after
 ----------------
 
-Release 1.1 is run release-1.1; release 1.2 is the ECO runs above (ASAP7 eco-sat-count-asap7-4, IHP
-eco-sat-count-ihp-5), with the own checks (``make KIT=KIT eco-own-checks``) and the scan flush (``make KIT=KIT
+Release 1.1 is run release-1.1; release 1.2 is run release-1.2, whose ECO databases equal those of the ECO
+runs above (ASAP7 eco-sat-count-asap7-4, IHP eco-sat-count-ihp-5), with the own checks (``make KIT=KIT eco-own-checks``) and the scan flush (``make KIT=KIT
 eco-scan-flush``) on the same final databases.
 
 .. list-table::
@@ -427,15 +432,10 @@ whole sign-off run                              796             1,643           
 Open
 ----
 
-- No run has yet signed off the IHP ECO level with SIGNOFF PASS: eco-sat-count-ihp-5 met every setup and hold
-  item but read the pending row of its slack, which b426376 removes. IHP's setup margin over sign-off is
-  +0.131 ns, on released paths; the ECO's own endpoints lie above +0.4 ns in the flow's timing.
-- Release 1.2's own run (``make signoff`` from a clean clone of the release commit, and ``--release`` on the
-  four levels) has not been completed. The ECO databases above come from stages rerun in the working checkout
-  as the patch and scripts changed, so the clean-clone run is the one that binds. The ASAP7 databases of the
-  first repair, the first route and the second repair were rebuilt from b426376's scripts with the same
-  SHA-256 as in eco-sat-count-asap7-4; the stages after them were not rerun in the working checkout.
 - ASAP7 hold at the fast corner is +10.2 ps, 0.2 ps over the release's +10 ps goal.
+- IHP setup at the slow corner is +0.131 ns against release 1.1's +0.153 ns; the worst paths are released
+  (``u_lane_e1.hb3_i[10]``, ``e5_i[4]``), slowed by the ECO's loads on the clock leaves and rerouted nets beside
+  the new cells, and were not repaired, since the ECO touches only its own cells.
 - The two mutants that survive the patched bench (95, a count that passes 0xFFFF, and 101, E5's third nibble
   flag loaded on the wrong edges) are caught only by ``make formal``'s copies of them; a bench run that
   saturates E5 for 15,360 clocks would catch 101 at a cost of about a third more netlist simulation.

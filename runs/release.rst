@@ -8,13 +8,64 @@ build), then makes the ECO on both kits and signs off all four levels, with the 
 and hand-off folders of both releases, the four-state check on the released and the patched RTL, ``make
 formal`` and ``make drc-coverage`` on the released and the ECO layouts.
 
-Its own run, one ``make signoff`` in a clean clone of the release commit followed by ``--release`` on the four
-levels, has not been completed. The ECO levels were signed off in development runs only: the ASAP7 ECO level
-ends in SIGNOFF PASS with every release target met (run eco-sat-count-asap7-4), and on the IHP ECO level every
-setup and hold item passes (run eco-sat-count-ihp-5, setup +0.131 ns), whose verdict is SIGNOFF FAIL only on the
-pending row of its slack, read before b426376 removed it; the figures are in runs/eco_sat_count.rst. The list of
-release-1.1 SHA-256 was checked against the release 1.1 build of the working checkout (``make release-check``:
-every line OK).
+Release 1.2 is commit b426376. Its run, release-1.2, is one ``make signoff RUN=release-1.2`` in a clean clone
+of that commit with an empty ``build/``, started at 21:46 UTC on 26 December, which had passed every step up to its last, ``make drc-coverage`` on the ECO layout, when this was written, followed in the same
+clone by ``signoff run signoff/NAME.toml --release`` on the four levels at ``-j 3``, each started as soon as
+its level's whole sign-off run in ``make signoff`` had ended (so they shared the machine with the rest of the
+run). The commits after b426376 change records only.
+
+- Release 1.1 rebuilds first, and every database of both kits has the SHA-256 of run release-1.1
+  (``make release-check`` in the run: every line OK).
+- Every ECO database of the run, from the patched synthesis netlist through every stage to the final database
+  and DEF, has the same SHA-256 as in the development runs eco-sat-count-asap7-4 and eco-sat-count-ihp-5
+  (runs/eco_sat_count.rst), so the figures there are the run's.
+- The lock check is not applicable in the clean clone, which has no copy of the specification's lock beside
+  it; ``signoff run signoff/NAME.toml --only lock`` on the four levels in the working checkout, whose locked
+  files are those of b426376, passed.
+
+make signoff
+------------
+
+.. code-block:: text
+
+   SIGNOFF PASS ddc_asap7: 27 passed; not applicable: lock, frozen, macros, antenna, levels, faults, record
+   SIGNOFF PASS ddc_sg13g2: 28 passed; not applicable: lock, frozen, macros, levels, faults, record
+   SIGNOFF PASS ddc_asap7_eco_sat_count: 28 passed; not applicable: lock, macros, antenna, levels, faults, record
+   SIGNOFF PASS ddc_sg13g2_eco_sat_count: 29 passed; not applicable: lock, macros, levels, faults, record
+   own checks asap7, asap7 ECO: clock_insertion, port_skew, utilization, vt_mix PASS
+   own checks sg13g2, sg13g2 ECO: clock_insertion, port_skew, utilization, topmetal2_spacing PASS
+   scan-flush: PASS asap7 8 chains, 1781 edges
+   scan-flush: PASS asap7 8 chains, 1789 edges (ECO)
+   scan-flush: PASS sg13g2 8 chains, 1777 edges
+   scan-flush: PASS sg13g2 8 chains, 1785 edges (ECO)
+   views_check asap7: PASS (both levels)
+   views_check sg13g2: PASS (both levels)
+   four-state: PASS (released and patched RTL)
+   formal: shift_load prove PASS as expected; shift_load stuck FAIL as expected
+   formal: sat_count prove PASS as expected; sat_count stuck and flag FAIL as expected
+   drc_windows: 162 of 162 windows judged, 0 not (released layout, 17 draws)
+
+The clock-slew own check is not applicable on every level (no SDC sets a clock-path transition limit). The
+hand-off manifests in build/handoff/KIT/ and build/handoff/KIT_eco_sat_count/ name commit b426376 (without
+``-dirty``) and run release-1.2. The whole sign-off runs wrote runs/signoff.csv, equal to the one committed
+after the development runs. Wall time of the ECO stages: ASAP7 3,572 s to views and 1,116 s of sign-off (8
+threads), IHP 2,042 s and 1,921 s (7 threads); the release levels took as in release 1.1 (runs/make_signoff.rst).
+
+Release runs
+------------
+
+.. code-block:: text
+
+   SIGNOFF PASS ddc_asap7: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults       (1,273 s)
+   SIGNOFF PASS ddc_sg13g2: 29 passed; not applicable: lock, frozen, macros, levels, faults              (1,469 s)
+   SIGNOFF PASS ddc_asap7_eco_sat_count: 29 passed; not applicable: lock, macros, antenna, levels, faults (1,381 s)
+   SIGNOFF PASS ddc_sg13g2_eco_sat_count: 30 passed; not applicable: lock, macros, levels, faults        (1,592 s)
+
+The release bars count the design's own bench alone: on the ECO levels the control mutants stand at 80%
+against the 70% bar, with four survivors: 90 and 93 (a lane's ``gate_full`` stuck at 1, power only), which
+the gate bench catches in the whole runs as in release 1.1, and 95 and 101 of the counts, which no bench run
+reaches and ``make formal``'s copies of them catch. On the released levels they stand at 90%, survivors 90 and
+93, as in release 1.1.
 
 Release 1.1
 ===========

@@ -9,7 +9,7 @@ and hand-off folders of both releases, the four-state check on the released and 
 formal`` and ``make drc-coverage`` on the released and the ECO layouts.
 
 Release 1.2 is commit b426376. Its run, release-1.2, is one ``make signoff RUN=release-1.2`` in a clean clone
-of that commit with an empty ``build/``, started at 21:46 UTC on 26 December, which had passed every step up to its last, ``make drc-coverage`` on the ECO layout, when this was written, followed in the same
+of that commit with an empty ``build/``, started at 21:46 UTC on 26 December, which ended with exit status 0 after 16,206 s (4 h 30 min), followed in the same
 clone by ``signoff run signoff/NAME.toml --release`` on the four levels at ``-j 3``, each started as soon as
 its level's whole sign-off run in ``make signoff`` had ended (so they shared the machine with the rest of the
 run). The commits after b426376 change records only.
@@ -44,6 +44,7 @@ make signoff
    formal: shift_load prove PASS as expected; shift_load stuck FAIL as expected
    formal: sat_count prove PASS as expected; sat_count stuck and flag FAIL as expected
    drc_windows: 162 of 162 windows judged, 0 not (released layout, 17 draws)
+   drc_windows: 162 of 162 windows judged, 0 not (ECO layout, 17 draws)
 
 The clock-slew own check is not applicable on every level (no SDC sets a clock-path transition limit). The
 hand-off manifests in build/handoff/KIT/ and build/handoff/KIT_eco_sat_count/ name commit b426376 (without

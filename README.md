@@ -1,6 +1,6 @@
 # Assemblage-DDC
 
-Release 1.2 is commit b426376, signed off by run release-1.2: `make signoff RUN=release-1.2` in a clean clone of that commit with an empty `build/` (which had passed every step up to its last, `make drc-coverage` on the ECO layout, when this was written), then `signoff run signoff/NAME.toml --release` on the four levels, each SIGNOFF PASS (runs/release.rst). It adds a per-band count of saturated output samples (E1_SAT_COUNT, E5_SAT_COUNT and E6_SAT_COUNT at 0x18 to 0x1A) and ID revision 0x02, made as an ECO (sat_count) on the release 1.1 layouts of both kits with the released RTL and flow scripts unchanged (runs/eco_sat_count.rst). In that run release 1.1 rebuilds with every database's SHA-256 unchanged, and both ECO levels end in SIGNOFF PASS with every release target met: ddc_asap7_eco_sat_count at setup +37.3 ps and hold +10.2 ps, ddc_sg13g2_eco_sat_count at setup +0.131 ns and hold +0.095 ns; no released cell moves, and every net outside the ECO's route lists keeps its released wiring byte for byte.
+Release 1.2 is commit b426376, signed off by run release-1.2: `make signoff RUN=release-1.2` in a clean clone of that commit with an empty `build/` (exit status 0 after 16,206 s), then `signoff run signoff/NAME.toml --release` on the four levels, each SIGNOFF PASS (runs/release.rst). It adds a per-band count of saturated output samples (E1_SAT_COUNT, E5_SAT_COUNT and E6_SAT_COUNT at 0x18 to 0x1A) and ID revision 0x02, made as an ECO (sat_count) on the release 1.1 layouts of both kits with the released RTL and flow scripts unchanged (runs/eco_sat_count.rst). In that run release 1.1 rebuilds with every database's SHA-256 unchanged, and both ECO levels end in SIGNOFF PASS with every release target met: ddc_asap7_eco_sat_count at setup +37.3 ps and hold +10.2 ps, ddc_sg13g2_eco_sat_count at setup +0.131 ns and hold +0.095 ns; no released cell moves, and every net outside the ECO's route lists keeps its released wiring byte for byte.
 
 Release 1.1 is commit 8a398f9, signed off by run release-1.1: `make signoff` from a clean clone of that commit, then `signoff run signoff/NAME.toml --release` on both levels (runs/release.rst). Its layouts are those of release 1.0 (commit bb48991, run release-1.0), rebuilt with every database's SHA-256 unchanged; it adds to `make signoff` the proof that the one surviving mutant changes no port value and the ASAP7 DRC deck on every window of the die. `make signoff` now rebuilds release 1.1 first and checks every database against the SHA-256 list of run release-1.1 (runs/release-1.1.sha256).
 
@@ -115,7 +115,7 @@ The test command, which CI runs, is
 
 It runs the model checks, `signoff run --only lock,design,bench,mutants` and `--only coverage` on both released levels, the model checks of the patched copy and `--only lock,design,bench,mutants,coverage` on both ECO levels (`make eco-function`, after `make eco-source`), the four-state Icarus check on the released and the patched RTL, both proofs of `make formal` with the copies that must fail, the read-back of the committed views of both kits, the flow through global placement on both kits with the flow's own constraint, supply, floorplan and scan checks, and `signoff run --early` on both placed databases (22 minutes in a clean clone with an empty HOME on b426376, while the release run shared the machine; 18 minutes on release 1.1).
 
-`make signoff` rebuilds both released levels from a clean checkout to GDS and views (ASAP7 at 8 threads and IHP at 4, side by side), runs the whole sign-off of each with `--record`, checks every database against the SHA-256 list of run release-1.1 (`make release-check`), then on each kit makes the sat_count ECO (`make KIT=asap7 ECO_NAME=sat_count eco`, stages in eco/README.rst) and runs the whole sign-off of the ECO level; after both kits it runs the own checks, the scan flush, the read-back of the committed views and the hand-off folder of all four levels, the four-state check on both RTLs, `make formal`, and `make drc-coverage` on the released and the ECO ASAP7 layouts. Wall time per stage of the released levels is in runs/make_signoff.rst (2 h 13 min in run release-1.1), and of the ECO stages in runs/eco_sat_count.rst. `make signoff RUN=NAME` names the run in the hand-off manifests. Other targets: `make cases`, `make model-check`, `make bench`, `make KIT=asap7 synth floorplan place cts global_route detail_route fill eco final views` (and `KIT=sg13g2`), `make KIT=asap7 own-checks`, `make KIT=asap7 scan-flush`, `make four-state`, `make formal`, `make drc-coverage`, `make pictures`, and for the ECO `make eco-source`, `make KIT=asap7 eco-synth eco-netlist eco-repair eco-route eco-fill eco-final eco-views eco-signoff eco-own-checks eco-scan-flush eco-views-commit eco-views-check eco-handoff eco-picture`. The views stage writes the LEF, Liberty and SPEF for the slow, typical and fast corners, the final netlist and the SDC of each mode to build/flow/KIT/views/; `make KIT=asap7 handoff` collects them with the GDS and a manifest into build/handoff/KIT/, and `make KIT=asap7 views-commit` renews the LEF and Liberty committed under views/KIT/, which sign-off holds to the built ones (views/KIT_eco_sat_count/ for the ECO levels).
+`make signoff` rebuilds both released levels from a clean checkout to GDS and views (ASAP7 at 8 threads and IHP at 4, side by side), runs the whole sign-off of each with `--record`, checks every database against the SHA-256 list of run release-1.1 (`make release-check`), then on each kit makes the sat_count ECO (`make KIT=asap7 ECO_NAME=sat_count eco`, stages in eco/README.rst) and runs the whole sign-off of the ECO level; after both kits it runs the own checks, the scan flush, the read-back of the committed views and the hand-off folder of all four levels, the four-state check on both RTLs, `make formal`, and `make drc-coverage` on the released and the ECO ASAP7 layouts. Wall time per stage of the released levels is in runs/make_signoff.rst (2 h 13 min in run release-1.1; 4 h 30 min in run release-1.2, with the ECOs and four `--release` runs sharing the machine), and of the ECO stages in runs/eco_sat_count.rst. `make signoff RUN=NAME` names the run in the hand-off manifests. Other targets: `make cases`, `make model-check`, `make bench`, `make KIT=asap7 synth floorplan place cts global_route detail_route fill eco final views` (and `KIT=sg13g2`), `make KIT=asap7 own-checks`, `make KIT=asap7 scan-flush`, `make four-state`, `make formal`, `make drc-coverage`, `make pictures`, and for the ECO `make eco-source`, `make KIT=asap7 eco-synth eco-netlist eco-repair eco-route eco-fill eco-final eco-views eco-signoff eco-own-checks eco-scan-flush eco-views-commit eco-views-check eco-handoff eco-picture`. The views stage writes the LEF, Liberty and SPEF for the slow, typical and fast corners, the final netlist and the SDC of each mode to build/flow/KIT/views/; `make KIT=asap7 handoff` collects them with the GDS and a manifest into build/handoff/KIT/, and `make KIT=asap7 views-commit` renews the LEF and Liberty committed under views/KIT/, which sign-off holds to the built ones (views/KIT_eco_sat_count/ for the ECO levels).
 
 Tools the project needs, all on the machine image: `signoff` (the project's sign-off), Yosys with read_slang, SymbiYosys with ABC, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with numpy, and the ASAP7 and IHP SG13G2 kits with OpenROAD-flow-scripts' platform files. `.ci/run` installs the Debian and Python packages it uses.
 

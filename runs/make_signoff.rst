@@ -9,8 +9,8 @@ Two uninterrupted runs of ``make signoff``, each in a clean clone with an empty 
   after 7,995 s (2 h 13 min).
 - release-1.2: ``make signoff RUN=release-1.2`` on b426376, started at 21:46 UTC on 26 December, exit status 0
   after 16,206 s (4 h 30 min), with the sat_count ECO on both kits, their sign-off runs and ``make
-  drc-coverage`` on the ECO layout; the four ``--release`` runs shared the machine from 23:10 UTC. Its stage
-  times are in runs/release.rst and are not in the table below.
+  drc-coverage`` on the ECO layout; the four ``--release`` runs shared the machine from 23:10 UTC. The ECO
+  stages' totals are in runs/release.rst; its stages are not in the table below.
 
 Each builds both levels side by side (ASAP7 at 8 threads, IHP at 4, each whole sign-off run at ``-j 4``), then
 runs the own checks on both final databases, the scan flush of both final netlists, the read-back of the

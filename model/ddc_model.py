@@ -25,6 +25,8 @@ FLAG_HB3 = 1 << 3
 FLAG_FIR = 1 << 4
 FLAG_OUTPUT = 1 << 5
 
+COUNT_LIMIT = 0xFFFF
+
 
 def requantize(value, shift, width):
     """RQ(v, s, W): returns the result and whether it saturated."""
@@ -104,6 +106,12 @@ def decimate_complex(in_phase, quadrature, coeffs, shift, width):
 
 def run_band(words, lo, shift, taps=FIR_TAPS):
     """Returns the (I, Q) output samples, output m for n = 16m + 15, and the six flags."""
+    outputs, flags, _ = run_band_events(words, lo, shift, taps)
+    return outputs, flags
+
+
+def run_band_events(words, lo, shift, taps=FIR_TAPS):
+    """As run_band, with a third list that tells for each output sample whether it saturated (a sat_out event)."""
     if not 0 <= lo <= 15:
         raise ValueError(f"LO multiple must be 0 to 15, got {lo}")
     if not 0 <= shift <= 7:
@@ -127,9 +135,28 @@ def run_band(words, lo, shift, taps=FIR_TAPS):
 
     # output requantizer
     outputs = []
+    events = []
     for value_i, value_q in zip(stream_i, stream_q):
         out_i, flag_i = requantize(value_i, OUTPUT_BITS - shift, OUTPUT_WIDTH)
         out_q, flag_q = requantize(value_q, OUTPUT_BITS - shift, OUTPUT_WIDTH)
         outputs.append((out_i, out_q))
+        events.append(flag_i or flag_q)
         flags |= FLAG_OUTPUT if flag_i or flag_q else 0
-    return outputs, flags
+    return outputs, flags, events
+
+
+def count_next(count, event, clear):
+    """One edge of a band's sat_out count: a clear keeps only the event of its own edge, and the count stops at
+    0xFFFF."""
+    if clear:
+        return 1 if event else 0
+    if event and count < COUNT_LIMIT:
+        return count + 1
+    return count
+
+
+def saturation_count(events, count=0):
+    """The count after the given events, one edge each, with no clear."""
+    for event in events:
+        count = count_next(count, event, False)
+    return count

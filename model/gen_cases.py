@@ -7,7 +7,7 @@ import random
 import sys
 
 from ddc_model import FIR_SHIFT, FIR_WIDTH, H7, H11, HB1_SHIFT, HB1_WIDTH, HB2_SHIFT, HB2_WIDTH, HB3_SHIFT, HB3_WIDTH
-from ddc_model import decimate, mix, pack_samples, requantize, run_band
+from ddc_model import decimate, mix, pack_samples, requantize, run_band_events, saturation_count
 from fir_design import FIR_TAPS, fir_coefficients
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -187,7 +187,10 @@ def readme_text(rows):
         "as 4 hex digits {I[7:0], Q[7:0]}, for m = 0 to words / 4 - 1. "
         "It is computed over the whole stimulus, with samples before word 0 taken as zero. "
         "``NAME_kK_sS_flags.hex`` holds the six saturation flags of that run as 2 hex digits "
-        "(bit 0 mixer to bit 5 output).",
+        "(bit 0 mixer to bit 5 output). "
+        "``NAME_kK_sS_count.hex`` holds the band's saturation count after the whole stimulus on its first line, "
+        "and then the number m of every output sample that saturates (a ``sat_out`` event), in ascending order, "
+        "each as 4 hex digits.",
         "",
         rule,
         line(header),
@@ -210,10 +213,12 @@ def build_outputs():
         outputs[f"{name}_adc.hex"] = "\n".join(lines) + "\n"
 
         for lo, shift in configs:
-            samples, flags = run_band(stimulus, lo, shift)
+            samples, flags, events = run_band_events(stimulus, lo, shift)
             lines = [f"{out_i & 0xFF:02x}{out_q & 0xFF:02x}" for out_i, out_q in samples]
             outputs[f"{name}_k{lo}_s{shift}.hex"] = "\n".join(lines) + "\n"
             outputs[f"{name}_k{lo}_s{shift}_flags.hex"] = f"{flags:02x}\n"
+            lines = [f"{saturation_count(events):04x}"] + [f"{index:04x}" for index, event in enumerate(events) if event]
+            outputs[f"{name}_k{lo}_s{shift}_count.hex"] = "\n".join(lines) + "\n"
 
         mark_text = ", ".join(str(mark) for mark in marks) if marks else "none"
         rows.append((name, str(words), str(LEADING_WORDS), str(TRAILING_WORDS), mark_text,

@@ -3,7 +3,8 @@
 import math
 import sys
 
-from ddc_model import COSINE, H7, H11, SINE, pack_samples, requantize, run_band
+from ddc_model import COSINE, H7, H11, SINE, count_next, pack_samples, requantize, run_band, run_band_events
+from ddc_model import saturation_count
 from fir_design import FIR_TAPS, FIR_TAPS_RANGE, fir_coefficients
 
 failures = []
@@ -96,11 +97,30 @@ def check_coefficients():
     expect("FIR in use", len(fir_coefficients(FIR_TAPS)), FIR_TAPS)
 
 
+def check_counts():
+    # one edge of the count: events add one up to 0xFFFF, a clear keeps only its own edge's event
+    expect("count 0 and an event", count_next(0, True, False), 1)
+    expect("count 0 and no event", count_next(0, False, False), 0)
+    expect("count 0xFFFE and an event", count_next(0xFFFE, True, False), 0xFFFF)
+    expect("count 0xFFFF and an event", count_next(0xFFFF, True, False), 0xFFFF)
+    expect("clear and an event", count_next(0x1234, True, True), 1)
+    expect("clear and no event", count_next(0xFFFF, False, True), 0)
+    expect("70000 events", saturation_count([True] * 70000), 0xFFFF)
+
+    # a level of 100 at s = 2 saturates the output on every sample once the step has passed
+    outputs, flags, events = run_band_events(pack_samples([100] * 1024), 0, 2)
+    expect("DC 100 at s = 2 events", events[32:], [True] * (len(events) - 32))
+    expect("DC 100 at s = 2 outputs", run_band(pack_samples([100] * 1024), 0, 2), (outputs, flags))
+    outputs, flags, events = run_band_events(pack_samples([37] * 1024), 0, 1)
+    expect("DC 37 at s = 1 events", saturation_count(events), 0)
+
+
 def main():
     check_requantizer()
     check_mixer()
     check_dc()
     check_coefficients()
+    check_counts()
     if failures:
         print(f"{len(failures)} check(s) failed")
         return 1

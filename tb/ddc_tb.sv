@@ -4,7 +4,7 @@ module ddc_tb;
 
   localparam int BANDS = 3;
   localparam int FIR_TAPS = 22;
-  localparam logic [31:0] ID_VALUE = {16'h0DDC, 8'(FIR_TAPS), 8'h01};
+  localparam logic [31:0] ID_VALUE = {16'h0DDC, 8'(FIR_TAPS), 8'h02};
   localparam int LATENCY = 34;
   localparam int REFILL = 128;
   localparam int FIRST_OUTPUT_EDGE = 37;
@@ -24,6 +24,8 @@ module ddc_tb;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_SCRATCH = 8'h01;
+  localparam logic [7:0] ADDR_E1_SAT_COUNT = 8'h18;
+  localparam int COUNT_LIMIT = 16'hffff;
   localparam logic [31:0] CONFIG_MASK = 32'h0000_07f1;
   localparam logic [31:0] FLAG_MASK = 32'h0000_003f;
   localparam logic [31:0] LIVE_BIT = 32'h0000_0100;
@@ -72,6 +74,10 @@ module ddc_tb;
     int due;
     int timed;
     int packet;
+    int count_band;
+    int count_low;
+    int count_high;
+    int clear_band;
   } reply_t;
 
   typedef struct packed {
@@ -294,7 +300,10 @@ module ddc_tb;
   int set_flags [MAX_SETS];
   int set_lines [MAX_SETS];
   int set_count = 0;
+  bit expect_event [MAX_SETS][MAX_LINES];
+  int set_events [MAX_SETS];
 
+  // lines_wanted below zero takes any number of lines
   function automatic int read_hex(string path, int lines_wanted, logic [35:0] line_limit);
     int handle;
     int lines;
@@ -314,7 +323,7 @@ module ddc_tb;
       end
       lines++;
     end
-    if (lines != lines_wanted) begin
+    if (lines != lines_wanted && (lines_wanted >= 0 || lines == 0)) begin
       fail($sformatf("%s has %0d lines, expected %0d", path, lines, lines_wanted));
       return -1;
     end
@@ -355,6 +364,28 @@ module ddc_tb;
       lines = read_hex($sformatf("%s_k%0d_s%0d_flags.hex", base, lo, shift), 1, 36'h3f);
       if (lines < 0) finish_run();
       set_flags[set_count] = int'(load_buffer[0]);
+      lines = read_hex($sformatf("%s_k%0d_s%0d_count.hex", base, lo, shift), -1, 36'hffff);
+      if (lines < 0) finish_run();
+      set_events[set_count] = int'(load_buffer[0]);
+      if (lines != set_events[set_count] + 1) begin
+        fail($sformatf("%s_k%0d_s%0d_count.hex lists %0d samples for a count of %0d", base, lo, shift, lines - 1,
+                       set_events[set_count]));
+        finish_run();
+      end
+      if ((set_events[set_count] != 0) != ((set_flags[set_count] & 32) != 0)) begin
+        fail($sformatf("%s k=%0d s=%0d: count %0d with flags %02h", base, lo, shift, set_events[set_count],
+                       set_flags[set_count]));
+        finish_run();
+      end
+      for (int line = 0; line < MAX_LINES; line++) expect_event[set_count][line] = 1'b0;
+      for (int line = 1; line < lines; line++) begin
+        if (load_buffer[line] >= 36'(set_lines[set_count])
+            || (line > 1 && load_buffer[line] <= load_buffer[line - 1])) begin
+          fail($sformatf("%s_k%0d_s%0d_count.hex line %0d out of order", base, lo, shift, line + 1));
+          finish_run();
+        end
+        expect_event[set_count][int'(load_buffer[line])] = 1'b1;
+      end
       set_case[set_count] = index;
       set_lo[set_count] = lo;
       set_shift[set_count] = shift;
@@ -407,6 +438,19 @@ module ddc_tb;
   logic [31:0] test_expect_value = '0;
   logic [31:0] test_expect_mask = '0;
 
+  // saturation counts, each a range that is exact wherever every event is known
+  int count_low [BANDS];
+  int count_high [BANDS];
+  int event_edge [BANDS];
+  int event_must [BANDS];
+  int event_may [BANDS];
+  int clear_edge [BANDS];
+  bit clear_open [BANDS];
+  bit count_read_since_clear [BANDS];
+  int events_since_read [BANDS];
+  int count_read_edge [BANDS];
+  int count_event_edge [BANDS];
+
   // coverage kept by the model and the checker
   int start_phase_seen [BANDS][4];
   int checked_outputs_by_lo [16];
@@ -418,6 +462,11 @@ module ddc_tb;
   int ready_returns = 0;
   int words_in_reset = 0;
   int error_codes_seen [5];
+  int counts_exact = 0;
+  int counts_exact_nonzero = 0;
+  int clears_with_event = 0;
+  int events_lost_to_clear = 0;
+  int reads_at_event_edge = 0;
 
   function automatic band_record_t stopped_record();
     band_record_t record;
@@ -493,6 +542,73 @@ module ddc_tb;
     return result;
   endfunction
 
+  function automatic void count_reset();
+    for (int band = 0; band < BANDS; band++) begin
+      count_low[band] = 0;
+      count_high[band] = 0;
+      event_edge[band] = -NEVER;
+      clear_edge[band] = -NEVER;
+      clear_open[band] = 1'b0;
+      count_read_since_clear[band] = 1'b0;
+      events_since_read[band] = 0;
+      count_read_edge[band] = -NEVER;
+      count_event_edge[band] = -NEVER;
+    end
+  endfunction
+
+  // a sample on the port after edge x is counted at edge x + 2, the edge that also sets sat_out
+  function automatic void schedule_event(int band, int sample);
+    band_record_t record;
+    int flags;
+    record = current_record[band];
+    event_edge[band] = edge_count + 2;
+    event_must[band] = 0;
+    event_may[band] = 0;
+    case (record.stim)
+      STIM_FILE: begin
+        if (record.set >= 0 && sample < set_lines[record.set]) event_must[band] = expect_event[record.set][sample];
+        event_may[band] = event_must[band];
+      end
+      STIM_CONST: begin
+        if (record.lo == 0) begin
+          void'(level_chain(record.level, record.shift, flags));
+          event_must[band] = (flags & 32) != 0 ? 1 : 0;
+          event_may[band] = event_must[band];
+        end else begin
+          event_may[band] = 1;
+        end
+      end
+      STIM_RANDOM: event_may[band] = 1;
+      STIM_ODD: event_may[band] = (record.lo == 0 && record.shift == 0) ? 0 : 1;
+      default: event_may[band] = 0;
+    endcase
+  endfunction
+
+  // counts at this edge, before the command words that it accepts are processed
+  function automatic void count_edge();
+    int must;
+    int may;
+    for (int band = 0; band < BANDS; band++) begin
+      must = (event_edge[band] == edge_count) ? event_must[band] : 0;
+      may = (event_edge[band] == edge_count) ? event_may[band] : 0;
+      if (must != 0) count_event_edge[band] = edge_count;
+      if (clear_edge[band] == edge_count) begin
+        if (count_read_since_clear[band] && edge_count - count_read_edge[band] <= 3)
+          events_lost_to_clear += events_since_read[band];
+        if (must != 0) clears_with_event++;
+        count_low[band] = must;
+        count_high[band] = may;
+        count_read_since_clear[band] = 1'b0;
+      end else begin
+        count_low[band] = (count_low[band] + must > COUNT_LIMIT) ? COUNT_LIMIT : count_low[band] + must;
+        count_high[band] = (count_high[band] + may > COUNT_LIMIT) ? COUNT_LIMIT : count_high[band] + may;
+      end
+      // a clear taken in a stall acts at an edge that is known only once its reply has left
+      if (clear_open[band]) count_low[band] = 0;
+      events_since_read[band] += must;
+    end
+  endfunction
+
   function automatic void model_reset();
     model_scratch = '0;
     for (int band = 0; band < BANDS; band++) begin
@@ -506,10 +622,16 @@ module ddc_tb;
     have_header = 1'b0;
     reply_queue.delete();
     test_expect_pending = 1'b0;
+    count_reset();
   endfunction
 
   function automatic bit mapped(logic [7:0] address);
-    return address == ADDR_ID || address == ADDR_SCRATCH || (address >= 8'h10 && address <= 8'h15);
+    return address == ADDR_ID || address == ADDR_SCRATCH || (address >= 8'h10 && address <= 8'h15)
+           || is_count(address);
+  endfunction
+
+  function automatic bit is_count(logic [7:0] address);
+    return address >= ADDR_E1_SAT_COUNT && address < ADDR_E1_SAT_COUNT + BANDS;
   endfunction
 
   function automatic bit flowing();
@@ -517,7 +639,7 @@ module ddc_tb;
   endfunction
 
   function automatic void push_reply(logic [31:0] value, logic [31:0] mask, int flags_band, int must, int may,
-                                     int due, bit timed, bit with_test);
+                                     int due, bit timed, bit with_test, int count_band = -1, int clear_band = -1);
     reply_t reply;
     reply.value = value;
     reply.mask = mask;
@@ -529,6 +651,10 @@ module ddc_tb;
     reply.due = due;
     reply.timed = timed ? 1 : 0;
     reply.packet = packet_count;
+    reply.count_band = count_band;
+    reply.count_low = (count_band >= 0) ? count_low[count_band] : 0;
+    reply.count_high = (count_band < 0) ? 0 : flowing() ? count_high[count_band] : COUNT_LIMIT;
+    reply.clear_band = clear_band;
     reply_queue.push_back(reply);
     reply_words_expected++;
   endfunction
@@ -585,14 +711,28 @@ module ddc_tb;
     if (opcode != OP_WRITE && opcode != OP_READ) error = ERR_OPCODE;
     else if ((opcode == OP_WRITE) != length) error = ERR_LENGTH;
     else if (!mapped(address)) error = ERR_ADDRESS;
-    else if (opcode == OP_WRITE && address == ADDR_ID) error = ERR_READ_ONLY;
+    else if (opcode == OP_WRITE && (address == ADDR_ID || is_count(address))) error = ERR_READ_ONLY;
     else error = 0;
     error_codes_seen[error]++;
     timed = header_idle;
     status = {header[31:28], (error == 0 && opcode == OP_READ) ? 1'b1 : 1'b0, 3'b000, tag, 8'(error), address};
-    push_reply(status, '1, -1, 0, 0, edge_number + 2, timed, 1'b0);
     band = (int'(address) - 16) / 2;
-    if (error == 0 && opcode == OP_READ) begin
+    push_reply(status, '1, -1, 0, 0, edge_number + 2, timed, 1'b0, -1,
+               (error == 0 && opcode == OP_WRITE && address >= 8'h10 && address <= 8'h15 && address[0] && data[5])
+               ? band : -1);
+    if (error == 0 && opcode == OP_READ && is_count(address)) begin
+      band = int'(address - ADDR_E1_SAT_COUNT);
+      if (count_event_edge[band] == edge_number) reads_at_event_edge++;
+      if (flowing() && count_low[band] == count_high[band]) begin
+        counts_exact++;
+        if (count_low[band] != 0) counts_exact_nonzero++;
+      end
+      count_read_since_clear[band] = 1'b1;
+      events_since_read[band] = 0;
+      count_read_edge[band] = edge_number;
+      push_reply(32'(count_low[band]), 32'hffff_0000, -1, 0, 0, edge_number + 3, timed, test_expect_pending, band);
+      test_expect_pending = 1'b0;
+    end else if (error == 0 && opcode == OP_READ) begin
       mask = '1;
       must = 0;
       may = 0;
@@ -622,6 +762,10 @@ module ddc_tb;
             sticky_may[band] &= ~(1 << bit_index);
             last_clear_word[band][bit_index] = word;
           end
+        end
+        if (data[5]) begin
+          clear_edge[band] = edge_number + 1;
+          if (!flowing()) clear_open[band] = 1'b1;
         end
       end
     end
@@ -654,6 +798,10 @@ module ddc_tb;
     if ((data & reply.test_mask) != (reply.test_value & reply.test_mask))
       fail($sformatf("reply word of packet %0d: got %08h, test expects %08h (mask %08h)", reply.packet, data,
                      reply.test_value, reply.test_mask));
+    if (reply.count_band >= 0 && (int'(data[15:0]) < reply.count_low || int'(data[15:0]) > reply.count_high))
+      fail($sformatf("band %0d saturation count %0d, expected %0d to %0d", reply.count_band, data[15:0],
+                     reply.count_low, reply.count_high));
+    if (reply.clear_band >= 0) clear_open[reply.clear_band] = 1'b0;
     if (reply.flags_band >= 0) begin
       flags = int'(data & FLAG_MASK);
       if ((flags & ~reply.may) != 0 || (flags & reply.must) != reply.must)
@@ -708,6 +856,7 @@ module ddc_tb;
       end
     end
 
+    count_edge();
     cmd_taken = cmd_valid && cmd_ready;
     if (cmd_taken && modeling && !in_reset && !reset_effect_due) command_word(cmd_data, edge_count);
     if (cmd_taken && modeling && (in_reset || reset_effect_due)) words_in_reset++;
@@ -794,6 +943,7 @@ module ddc_tb;
       marks_delivered[band][word % 4]++;
       if (!want_valid) marks_without_valid++;
     end
+    if (want_valid) schedule_event(band, (word - FIRST_OUTPUT_EDGE) / 4);
     if (want_valid && band_valid[band]) begin
       sample = (word - FIRST_OUTPUT_EDGE) / 4;
       data_known = 1'b1;
@@ -1010,6 +1160,14 @@ module ddc_tb;
     return 8'(17 + 2 * band);
   endfunction
 
+  function automatic logic [7:0] count_address(int band);
+    return 8'(ADDR_E1_SAT_COUNT + band);
+  endfunction
+
+  task automatic read_all_counts();
+    for (int band = 0; band < BANDS; band++) read_reg(count_address(band));
+  endtask
+
   function automatic logic [31:0] config_value(int lo, int shift, bit enable = 1'b1);
     return {21'b0, 3'(shift), 4'(lo), 3'b000, enable};
   endfunction
@@ -1148,6 +1306,8 @@ module ddc_tb;
       if (current_record[band].start > EARLY_START_WORD) fail("bench: band started too late for a case pass");
       read_expect(status_address(band), LIVE_BIT | set_flags[current_record[band].set]);
     end
+    for (int band = 0; band < BANDS; band++)
+      read_expect(count_address(band), 32'(set_events[current_record[band].set]));
   endtask
 
   // runs
@@ -1209,10 +1369,12 @@ module ddc_tb;
                        (segment + band) % 4, 40 + 592 * segment + 16 * band);
         read_reg(config_address(band));
         read_reg(status_address(band));
+        read_reg(count_address(band));
       end
     end
     wait_word(4096 + 4);
     read_all_status();
+    read_all_counts();
 
     for (int lo = 0; lo < 16; lo++)
       if (checked_outputs_by_lo[lo] < 64)
@@ -1236,6 +1398,14 @@ module ddc_tb;
 
     // write one to clear, bit by bit, on a band that stays live
     case_pass(CASE_FULLSCALE, 0, 0, 0, 1, 4, 0);
+
+    // a write to a count is refused and leaves it
+    for (int band = 0; band < BANDS; band++) write_reg(count_address(band), 32'hffff_ffff);
+    for (int band = 0; band < BANDS; band++) write_reg(count_address(band), 32'h0);
+    for (int band = 0; band < BANDS; band++)
+      read_expect(count_address(band), 32'(set_events[current_record[band].set]));
+
+    // only a clear of sat_out clears the count
     flags = set_flags[current_record[1].set];
     write_reg(status_address(1), 32'h0);
     read_expect(status_address(1), LIVE_BIT | flags);
@@ -1244,6 +1414,7 @@ module ddc_tb;
       write_reg(status_address(1), 32'(1 << bit_index));
       flags &= ~(1 << bit_index);
       read_expect(status_address(1), LIVE_BIT | flags);
+      read_expect(count_address(1), (bit_index < 5) ? 32'(set_events[current_record[1].set]) : 32'h0);
     end
     write_reg(status_address(0), 32'hffff_ffff);
     read_expect(status_address(0), LIVE_BIT);
@@ -1263,6 +1434,7 @@ module ddc_tb;
     read_expect(status_address(0), LIVE_BIT | 32'h1, 32'h101);
     read_expect(status_address(1), LIVE_BIT);
     read_expect(status_address(2), LIVE_BIT | 32'h20);
+    read_all_counts();
 
     // a clear while events continue leaves the flag set
     wait_idle();
@@ -1273,6 +1445,34 @@ module ddc_tb;
     write_reg(status_address(2), 32'h20);
     wait_cycles(12);
     read_expect(status_address(2), LIVE_BIT | 32'h20);
+    read_reg(count_address(2));
+
+    // E6 counts every output sample: a read and a clear back to back, from each word phase
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_idle();
+      wait_flowing();
+      while (word_now() % 4 != phase) @(tick);
+      send_read(count_address(2));
+      send_write(status_address(2), 32'h20);
+      send_read(count_address(2), 2 + phase);
+      wait_idle();
+      wait_cycles(9);
+      read_reg(count_address(2));
+    end
+    $display("saturation: %0d exact count reads, %0d of them nonzero, %0d clears with an event at their edge",
+             counts_exact, counts_exact_nonzero, clears_with_event);
+    $display("saturation: %0d events lost between a read and its clear, %0d reads at the edge of an event",
+             events_lost_to_clear, reads_at_event_edge);
+    if (clears_with_event == 0) fail("no clear met an event at its edge");
+    if (events_lost_to_clear == 0) fail("no event fell between a count read and its clear");
+    if (reads_at_event_edge == 0) fail("no count read fell at the edge of an event");
+
+    // a restart and a stop leave the count
+    start_config(2, 0, 3);
+    read_reg(count_address(2));
+    wait_live(2);
+    wait_cycles(16);
+    read_reg(count_address(2));
 
     // stale contents of a stopped band never set a flag
     write_reg(config_address(0), config_value(8, 0, 1'b0));
@@ -1294,6 +1494,9 @@ module ddc_tb;
 
     // a write of ones anywhere else leaves a band's flags alone
     for (int band = 0; band < BANDS; band++) write_reg(config_address(band), 32'h0);
+    wait_cycles(8);
+    read_all_counts();
+    if (count_low[2] == 0 || count_low[2] != count_high[2]) fail("bench: E6 count not known after its stop");
     for (int band = 0; band < BANDS; band++) isolate_status(band);
 
     // the new LO mixes word a + 1: -128 on odd samples from that word on saturates only the old k = 8
@@ -1315,6 +1518,7 @@ module ddc_tb;
     case_pass(CASE_BOUNDARY, 0, 0, 0, 7, 8, 2);
     case_pass(CASE_BOUNDARY, 4, 2, 0, 0, 0, 7);
     if (flags_confirmed != 6'h3f) fail($sformatf("saturation confirmed only for flags %02h", flags_confirmed));
+    if (counts_exact_nonzero < 20) fail($sformatf("only %0d nonzero counts read exactly", counts_exact_nonzero));
   endtask
 
   task automatic isolate_status(int band);
@@ -1401,11 +1605,14 @@ module ddc_tb;
     reset_into(STIM_ZERO);
 
     // reset values and reply latency, one packet at a time
+    read_expect(count_address(0), 32'h0);
+    check_first_accept_at_e3();
     read_expect(ADDR_ID, ID_VALUE);
     read_expect(ADDR_SCRATCH, 32'h0);
     for (int band = 0; band < BANDS; band++) begin
       read_expect(config_address(band), 32'h0);
       read_expect(status_address(band), 32'h0);
+      read_expect(count_address(band), 32'h0);
     end
 
     // scratch
@@ -1430,6 +1637,10 @@ module ddc_tb;
     // error replies, each one status word with no effect
     write_reg(ADDR_ID, 32'h1234_5678);
     read_expect(ADDR_ID, ID_VALUE);
+    for (int band = 0; band < BANDS; band++) begin
+      write_reg(count_address(band), 32'h0000_ffff);
+      read_expect(count_address(band), 32'h0);
+    end
     send(header(OP_WRITE, 1'b0, ADDR_SCRATCH));
     send(header(OP_WRITE, 1'b0, ADDR_ID));
     send(header(OP_WRITE, 1'b0, 8'h33));
@@ -1681,6 +1892,28 @@ module ddc_tb;
       read_expect(config_address(2), 32'h0);
     end
 
+    // rst_n falling in each clock of the valid period with E1 and E6 counting every sample, a count read first
+    begin_epoch(STIM_CONST, CASE_NOISE, -128);
+    for (int phase = 0; phase < 4; phase++) begin
+      start_config(0, 0, 3);
+      start_config(2, 0, 4);
+      wait_live(0);
+      wait_live(2);
+      wait_cycles(8 + 4 * phase);
+      read_all_counts();
+      if (count_low[0] == 0 || count_low[2] == 0) fail("bench: no count before the reset");
+      send_write(ADDR_SCRATCH, 32'h55);
+      send_read(count_address(2));
+      while ((word_now() + 1) % 4 != phase) @(tick);
+      pulse_reset(3, 2);
+      expect_next_read(32'h0);
+      send_read(count_address(phase % 2 == 0 ? 0 : 2));
+      wait_idle();
+      check_first_accept_at_e3();
+      read_all_counts();
+    end
+    begin_epoch(STIM_ZERO);
+
     // rst_n edges away from the clock edge
     start_config(1, 5, 5);
     wait_live(1);
@@ -1713,12 +1946,14 @@ module ddc_tb;
 
   task automatic check_after_random_reset(bit traffic);
     ready_mode = traffic ? READY_RANDOM : READY_HIGH;
-    read_reg(ADDR_ID);
+    read_expect(count_address(traffic ? 2 : 1), 32'h0);
     check_first_accept_at_e3();
+    read_reg(ADDR_ID);
     read_expect(ADDR_SCRATCH, 32'h0);
     for (int band = 0; band < BANDS; band++) begin
       read_expect(config_address(band), 32'h0);
       read_expect(status_address(band), 32'h0);
+      read_expect(count_address(band), 32'h0);
     end
     wait_cycles(150);
     for (int band = 0; band < BANDS; band++) read_expect(status_address(band), 32'h0);
@@ -1778,6 +2013,7 @@ module ddc_tb;
       end
       for (int bit_index = 0; bit_index < 6; bit_index++) last_clear_word[band][bit_index] = -NEVER;
     end
+    count_reset();
     for (int lo = 0; lo < 16; lo++) checked_outputs_by_lo[lo] = 0;
     for (int code = 0; code < 5; code++) error_codes_seen[code] = 0;
     for (int word = 0; word < MAX_WORDS; word++) forced_mark[word] = 1'b0;

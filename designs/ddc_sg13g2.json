@@ -16,7 +16,7 @@
     "rtl/output_requantizer.sv",
     "rtl/lane_sequencer.sv",
     "rtl/ddc_lane.sv",
-    "rtl/cmd_skid.sv",
+    "rtl/cmd_input.sv",
     "rtl/packet_decoder.sv",
     "rtl/ddc_regs.sv",
     "rtl/rsp_path.sv",

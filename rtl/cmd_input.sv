@@ -1,33 +1,27 @@
-module cmd_skid (
+module cmd_input (
   input  logic        clk,
   input  logic        rst,
   input  logic [31:0] cmd_data,
   input  logic        cmd_valid,
   output logic        cmd_ready,
-  input  logic        take,
-  output logic [31:0] head_data,
-  output logic        head_valid
+  input  logic [2:0]  reply_held,
+  input  logic        reply_push,
+  output logic [31:0] word_data,
+  output logic        word_valid
 );
 
-  logic [31:0] input_data;
+  // places in the reply queue of rsp_path
+  localparam int REPLY_DEPTH = 4;
+
   logic        input_valid;
   logic        input_taken;
-  logic        incoming;
-
-  logic [31:0] slot0;
-  logic [31:0] slot1;
-  logic        slot0_full;
-  logic        slot1_full;
-  logic        shift;
-  logic        load_slot0;
-  logic        load_slot1;
-  logic [1:0]  fill;
-  logic [1:0]  fill_next;
+  logic        accept;
+  logic [3:0]  claimed;
   logic        ready_next;
 
-  // input register
+  // input register; the decoder takes its word in the next cycle, whatever the reply path holds
   always_ff @(posedge clk) begin
-    input_data <= cmd_data;
+    word_data <= cmd_data;
   end
 
   always_ff @(posedge clk) begin
@@ -40,46 +34,21 @@ module cmd_skid (
     end
   end
 
-  assign incoming = input_valid & input_taken;
+  assign word_valid = input_valid & input_taken;
 
-  // head of queue, input register when both slots are empty
-  assign head_valid = slot0_full | incoming;
-  assign head_data = slot0_full ? slot0 : input_data;
-
-  // two slots, shifted towards slot0
-  assign shift = take & slot0_full;
-  assign load_slot0 = incoming & ((~slot0_full & ~take) | (slot0_full & ~slot1_full & take));
-  assign load_slot1 = incoming & ((slot0_full & ~slot1_full & ~take) | (slot1_full & take));
-
-  always_ff @(posedge clk) begin
-    if (slot1_full & shift) begin
-      slot0 <= slot1;
-    end else if (load_slot0) begin
-      slot0 <= input_data;
-    end
-    if (load_slot1) begin
-      slot1 <= input_data;
-    end
-  end
-
-  assign fill = {1'b0, slot0_full} + {1'b0, slot1_full};
-  assign fill_next = fill + {1'b0, incoming} - {1'b0, take};
-
-  // Two slots cover every word in flight. Because cmd_ready is a register, it
-  // falls one edge after the decoder stops at the earliest, and by then the word
-  // in the input register and the word taken at that edge both need a slot.
-  // cmd_ready therefore stays high only while the next fill leaves room for the
-  // word that may be taken at this edge and for one more.
-  assign ready_next = (fill_next == 2'd0) | ((fill_next == 2'd1) & ~cmd_ready);
+  // Every accepted word may push one reply, one edge after the edge that accepts it. cmd_ready is a
+  // register, so a word accepted at the next edge t + 1 pushes at t + 2. The places claimed after edge t
+  // are the replies held before t (one that leaves at t still counts, which keeps rsp_ready off this
+  // path), the push at t, and the word accepted at t. cmd_ready stays high only while one more word
+  // fits; a reply that leaves at t is counted free from t + 1, so cmd_ready is high after t + 1.
+  assign accept = cmd_valid & cmd_ready;
+  assign claimed = {1'b0, reply_held} + {3'b000, reply_push} + {3'b000, accept};
+  assign ready_next = claimed < 4'(REPLY_DEPTH);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot0_full <= 1'b0;
-      slot1_full <= 1'b0;
       cmd_ready <= 1'b0;
     end else begin
-      slot0_full <= fill_next != 2'd0;
-      slot1_full <= fill_next == 2'd2;
       cmd_ready <= ready_next;
     end
   end

@@ -17,8 +17,7 @@ module ddc_control (
 
   logic [31:0] head_data;
   logic        head_valid;
-  logic        take;
-  logic        reply_room;
+  logic [2:0]  reply_held;
   logic        lookup_mapped;
   logic        lookup_read_only;
   logic [31:0] read_data;
@@ -29,15 +28,16 @@ module ddc_control (
   logic [31:0] reply_status;
   logic        reply_has_value;
 
-  cmd_skid u_skid (
+  cmd_input u_input (
     .clk        (clk),
     .rst        (rst),
     .cmd_data   (cmd_data),
     .cmd_valid  (cmd_valid),
     .cmd_ready  (cmd_ready),
-    .take       (take),
-    .head_data  (head_data),
-    .head_valid (head_valid)
+    .reply_held (reply_held),
+    .reply_push (reply_push),
+    .word_data  (head_data),
+    .word_valid (head_valid)
   );
 
   packet_decoder u_decoder (
@@ -45,8 +45,6 @@ module ddc_control (
     .rst              (rst),
     .head_data        (head_data),
     .head_valid       (head_valid),
-    .take             (take),
-    .reply_room       (reply_room),
     .lookup_mapped    (lookup_mapped),
     .lookup_read_only (lookup_read_only),
     .write_enable     (write_enable),
@@ -83,7 +81,7 @@ module ddc_control (
     .push_status    (reply_status),
     .push_value     (read_data),
     .push_has_value (reply_has_value),
-    .room           (reply_room),
+    .held           (reply_held),
     .rsp_data       (rsp_data),
     .rsp_valid      (rsp_valid),
     .rsp_ready      (rsp_ready)

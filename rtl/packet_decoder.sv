@@ -3,8 +3,6 @@ module packet_decoder (
   input  logic        rst,
   input  logic [31:0] head_data,
   input  logic        head_valid,
-  output logic        take,
-  input  logic        reply_room,
   input  logic        lookup_mapped,
   input  logic        lookup_read_only,
   output logic        write_enable,
@@ -24,6 +22,7 @@ module packet_decoder (
   localparam logic [7:0] ERROR_UNMAPPED = 8'h03;
   localparam logic [7:0] ERROR_READ_ONLY = 8'h04;
 
+  logic       take;
   logic       pending;
   logic [3:0] header_opcode;
   logic [7:0] header_tag;
@@ -41,8 +40,9 @@ module packet_decoder (
   logic       is_read;
   logic [7:0] error;
 
-  // a word is taken only when its reply is sure to fit
-  assign take = head_valid & reply_room;
+  // every accepted word is decoded in the cycle after the edge that accepts it; cmd_input keeps a place
+  // free in the reply queue for each word that may push a reply
+  assign take = head_valid;
   assign reply_push = take & (pending | ~head_data[27]);
 
   // held header of a two-word packet

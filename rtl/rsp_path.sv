@@ -5,19 +5,21 @@ module rsp_path (
   input  logic [31:0] push_status,
   input  logic [31:0] push_value,
   input  logic        push_has_value,
-  output logic        room,
+  output logic [2:0]  held,
   output logic [31:0] rsp_data,
   output logic        rsp_valid,
   input  logic        rsp_ready
 );
 
-  logic [31:0] entry_status [2];
-  logic [31:0] entry_value [2];
-  logic [1:0]  entry_has_value;
-  logic [1:0]  entry_full;
-  logic [1:0]  entry_full_next;
-  logic        write_index;
-  logic        read_index;
+  // four entries: at full rate, one-word replies claim three places at an edge, counting the reply that
+  // leaves there (cmd_input)
+  localparam int DEPTH = 4;
+
+  logic [31:0] entry_status [DEPTH];
+  logic [31:0] entry_value [DEPTH];
+  logic [DEPTH-1:0] entry_has_value;
+  logic [1:0]  write_index;
+  logic [1:0]  read_index;
   logic        second_word;
 
   logic        head_full;
@@ -27,7 +29,7 @@ module rsp_path (
   logic        advance;
   logic        finish;
 
-  // reply queue, one entry per packet
+  // reply queue, one entry per packet, in order; a read's value is sampled at its push
   always_ff @(posedge clk) begin
     if (push) begin
       entry_status[write_index] <= push_status;
@@ -36,10 +38,7 @@ module rsp_path (
     end
   end
 
-  // room ignores an entry that leaves at this edge, to keep rsp_ready off the decoder paths
-  assign room = ~(entry_full[0] & entry_full[1]);
-
-  assign head_full = entry_full[read_index];
+  assign head_full = held != 3'd0;
   assign head_last = second_word | ~entry_has_value[read_index];
   assign head_word = ~head_full ? 32'd0 : second_word ? entry_value[read_index] : entry_status[read_index];
 
@@ -58,33 +57,23 @@ module rsp_path (
     end
   end
 
-  // queue pointers
+  // queue pointers; an entry is held until the last word of its reply is loaded onto rsp_data
   assign advance = load & head_full;
   assign finish = advance & head_last;
 
-  always_comb begin
-    entry_full_next = entry_full;
-    if (push) begin
-      entry_full_next[write_index] = 1'b1;
-    end
-    if (finish) begin
-      entry_full_next[read_index] = 1'b0;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_full <= '0;
-      write_index <= 1'b0;
-      read_index <= 1'b0;
+      held <= 3'd0;
+      write_index <= 2'd0;
+      read_index <= 2'd0;
       second_word <= 1'b0;
     end else begin
-      entry_full <= entry_full_next;
+      held <= held + {2'b00, push} - {2'b00, finish};
       if (push) begin
-        write_index <= ~write_index;
+        write_index <= write_index + 2'd1;
       end
       if (finish) begin
-        read_index <= ~read_index;
+        read_index <= read_index + 2'd1;
       end
       if (advance) begin
         second_word <= ~finish;

@@ -15,7 +15,6 @@ module cmd_input (
 
   logic        input_valid;
   logic        input_taken;
-  logic        accept;
   logic [3:0]  claimed;
   logic        ready_next;
 
@@ -39,10 +38,10 @@ module cmd_input (
   // Every accepted word may push one reply, one edge after the edge that accepts it. cmd_ready is a
   // register, so a word accepted at the next edge t + 1 pushes at t + 2. The places claimed after edge t
   // are the replies held before t (one that leaves at t still counts, which keeps rsp_ready off this
-  // path), the push at t, and the word accepted at t. cmd_ready stays high only while one more word
-  // fits; a reply that leaves at t is counted free from t + 1, so cmd_ready is high after t + 1.
-  assign accept = cmd_valid & cmd_ready;
-  assign claimed = {1'b0, reply_held} + {3'b000, reply_push} + {3'b000, accept};
+  // path), the push at t, and a word that cmd_ready may accept at t (cmd_valid is not read, so that
+  // every command input meets a register first). cmd_ready stays high only while one more word fits; a
+  // reply that leaves at t is counted free from t + 1, so cmd_ready is high after t + 1.
+  assign claimed = {1'b0, reply_held} + {3'b000, reply_push} + {3'b000, cmd_ready};
   assign ready_next = claimed < 4'(REPLY_DEPTH);
 
   always_ff @(posedge clk) begin

@@ -2,8 +2,6 @@ KIT ?= asap7
 LEVEL_asap7 := ddc_asap7
 LEVEL_sg13g2 := ddc_sg13g2
 LEVELS := ddc_asap7 ddc_sg13g2
-# the levels of release 1.2, on the sources that make eco-source patches
-ECO_LEVELS := ddc_asap7_eco_sat_count ddc_sg13g2_eco_sat_count
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
@@ -11,11 +9,9 @@ SIGNOFF_JOBS ?= 4
 export TMPDIR := /tmp
 
 .PHONY: help coeffs cases model-check model-test model bench mutants coverage early four-state formal scan-flush signoff ci
-.PHONY: eco-model eco-function
 
 help:
-	@echo "targets: coeffs cases model-check model-test bench mutants ci"
-	@echo "ECO:     eco-source eco-model eco-function formal"
+	@echo "targets: coeffs cases model-check model-test bench mutants coverage four-state formal ci signoff"
 	@echo "flow:    make KIT=asap7|sg13g2 synth floorplan place cts_trial; make ci-flow"
 
 # reference model and generated files
@@ -45,17 +41,6 @@ mutants:
 coverage:
 	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only coverage --out build/signoff/$$level.coverage || exit 1; done
 
-# the model's own checks and every sign-off group that needs only the sources, on the patched copy
-eco-model: eco-source
-	cd $(ECO_SOURCE) && $(PYTHON) model/test_model.py && \
-		$(PYTHON) model/gen_cases.py --check && $(PYTHON) model/check_alias.py
-
-# both levels side by side with make -j2, as ci does
-eco-function: $(foreach level,$(ECO_LEVELS),eco-function-$(level))
-
-eco-function-%: eco-source
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/$*.func
-
 # own simulation checks: no unknown control output after reset (Icarus), and a flush of every scan chain
 four-state:
 	tests/four_state/run.sh
@@ -63,9 +48,10 @@ four-state:
 scan-flush:
 	DB=$(DB) tests/scan/run.sh $(KIT)
 
-# own proofs: the output shift loaded one edge late changes no port value (tests/formal/shift_load.sv), and the
-# saturation counts of release 1.2 stop at 0xFFFF, keep a clear's own event and reset (tests/formal/sat_count.sv)
-formal: eco-source
+# own proofs: the output shift loaded one edge late changes no port value (tests/formal/shift_load.sv), the
+# saturation counts stop at 0xFFFF, keep a clear's own event and reset (tests/formal/sat_count.sv), and the reply
+# queue never overflows (tests/formal/reply_room.sv)
+formal:
 	tests/formal/run.sh
 
 # constraints and taps of each level on its globally placed database
@@ -77,26 +63,20 @@ early:
 ci: model
 	$(MAKE) --no-print-directory mutants
 	$(MAKE) --no-print-directory coverage
-	$(MAKE) --no-print-directory eco-model
-	$(MAKE) --no-print-directory -j2 eco-function
 	$(MAKE) --no-print-directory four-state
-	$(MAKE) --no-print-directory ECO_NAME=sat_count eco-four-state
 	$(MAKE) --no-print-directory formal
 	$(MAKE) --no-print-directory KIT=asap7 views-check
 	$(MAKE) --no-print-directory KIT=sg13g2 views-check
 	$(MAKE) --no-print-directory -j2 ci-flow
 	$(MAKE) --no-print-directory early
 
-# every level from a clean checkout to GDS and views, the whole sign-off run of each, then the own checks and
-# the read-back of the committed views; both kits side by side (ASAP7 at eight threads, IHP at four), every
-# step runs even after one fails, and the target fails at the end; each kit's wall time per stage goes to
+# both levels from a clean checkout to GDS and views, side by side (ASAP7 at eight threads, IHP at four), the
+# whole sign-off run of each, then the own checks, the scan flush, the read-back of the committed views, the
+# hand-off folders, the four-state check, the proofs and the ASAP7 DRC over the whole die; every step runs even
+# after one fails, and the target fails at the end; each kit's wall time per stage goes to
 # build/flow/KIT/stage_times.txt
 THREADS_asap7 := 8
 THREADS_sg13g2 := 4
-# the ECO stages: the IHP route of the changed nets takes most of an IHP ECO (two routes of 42 and 100 minutes
-# at four threads in run eco-sat-count-ihp-3), and runs mostly after ASAP7's chain, so it gets seven threads
-ECO_THREADS_asap7 := 8
-ECO_THREADS_sg13g2 := 7
 # both kits go from fill through the ECO stage (flow/eco.tcl, flow/eco_route.tcl) to final
 ECO_asap7 := 1
 ECO_sg13g2 := 1
@@ -107,35 +87,18 @@ signoff-kit-asap7 signoff-kit-sg13g2:
 	$(MAKE) --no-print-directory KIT=$(patsubst signoff-kit-%,%,$@) THREADS=$(THREADS_$(patsubst signoff-kit-%,%,$@)) \
 		ECO=$(ECO_$(patsubst signoff-kit-%,%,$@)) signoff-flow
 
-# release 1.1 on both kits, each database checked against run release-1.1's SHA-256, then the sat_count ECO on
-# each kit with its whole sign-off run; both kits side by side
-.PHONY: signoff-chains signoff-chain-asap7 signoff-chain-sg13g2
-signoff-chains: signoff-chain-asap7 signoff-chain-sg13g2
-signoff-chain-asap7 signoff-chain-sg13g2:
-	@kit=$(patsubst signoff-chain-%,%,$@); failed=0; \
-	$(MAKE) --no-print-directory signoff-kit-$$kit || failed=1; \
-	$(MAKE) --no-print-directory KIT=$$kit release-check-kit || failed=1; \
-	$(MAKE) --no-print-directory KIT=$$kit THREADS=$(ECO_THREADS_$(patsubst signoff-chain-%,%,$@)) ECO_NAME=sat_count eco-signoff || failed=1; \
-	test $$failed -eq 0
-
 signoff:
 	@failed=0; \
-	$(MAKE) --no-print-directory -k -j2 signoff-chains || failed=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-kits || failed=1; \
 	$(MAKE) --no-print-directory own-checks-all || failed=1; \
 	for kit in asap7 sg13g2; do \
 		$(MAKE) --no-print-directory KIT=$$kit DB=build/flow/$$kit/6_final.odb scan-flush || failed=1; \
 		$(MAKE) --no-print-directory KIT=$$kit views-check || failed=1; \
 		$(MAKE) --no-print-directory KIT=$$kit handoff || failed=1; \
-		for target in eco-own-checks eco-scan-flush eco-views-check eco-handoff; do \
-			$(MAKE) --no-print-directory KIT=$$kit ECO_NAME=sat_count $$target || failed=1; \
-		done; \
 	done; \
 	$(MAKE) --no-print-directory four-state || failed=1; \
-	$(MAKE) --no-print-directory ECO_NAME=sat_count eco-four-state || failed=1; \
 	$(MAKE) --no-print-directory formal || failed=1; \
 	$(MAKE) --no-print-directory drc-coverage || failed=1; \
-	$(MAKE) --no-print-directory DRC_CONFIG=signoff/ddc_asap7_eco_sat_count.toml \
-		DRC_COVERAGE_OUT=build/signoff/drc_coverage_eco_sat_count drc-coverage || failed=1; \
 	test $$failed -eq 0
 
 # ASAP7 DRC over the whole die: sign-off's drc check judges 36 of the die's 162 windows of 10 um, drawn by
@@ -191,4 +154,3 @@ pictures:
 -include flow/backend.mk
 -include flow/handoff.mk
 -include signoff/checks.mk
--include eco/eco.mk

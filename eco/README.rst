@@ -1,6 +1,8 @@
 ECOs
 ====
 
+The scripts and patches here belong to the releases that were made as ECOs and are not part of the build or of CI. Release 1.3 lays out both levels anew from RTL that holds the sat_count patch, so these stages run only at the commit that the section of each ECO names.
+
 Each ECO on a released database has a folder of its own here, eco/NAME/, with the patches that make applies to a copy of the sources (rtl.patch and tests.patch, for ``patch -p1``) and the scripts that change the database. The released RTL and flow scripts are never edited for an ECO. The procedure, the targets and the sign-off configuration are given in the integration notes (*Integration notes*, section ECOs on the released database).
 
 eco/source.py makes the patched copy of rtl/, tb/, model/, tests/ and designs/ in build/eco/NAME/source/ (``make eco-source``), and eco/eco.mk holds the make rules of every stage.
@@ -8,7 +10,7 @@ eco/source.py makes the patched copy of rtl/, tb/, model/, tests/ and designs/ i
 sat_count
 ---------
 
-Release 1.2: three read-only output-saturation counts (E1_SAT_COUNT to E6_SAT_COUNT at 0x18 to 0x1A) and ID revision 0x02, made on the release 1.1 databases of both kits. Stages, each written to build/eco/sat_count/KIT/:
+Release 1.2: three read-only output-saturation counts (E1_SAT_COUNT to E6_SAT_COUNT at 0x18 to 0x1A) and ID revision 0x02, made on the release 1.1 databases of both kits. The stages run at commit b426376 (release 1.2), where eco/eco.mk is part of the Makefile. Stages, each written to build/eco/sat_count/KIT/:
 
 ==========================  =====================  ==========================================================================
 stage                       script                 action

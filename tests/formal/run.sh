@@ -1,7 +1,6 @@
 #!/bin/sh
 # tests/formal/run.sh: the proofs of tests/formal, each task in a folder of its own under build/formal.
 # Each proof's prove task must end in PASS and its stuck task (a check that cannot hold) in FAIL.
-# sat_count reads the patched register block of release 1.2, which make eco-source writes.
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 HERE=$ROOT/tests/formal
 OUT=${OUT:-$ROOT/build/formal}
@@ -34,13 +33,13 @@ run shift_load stuck FAIL
 
 # the stuck copy takes the count's stop (all four nibbles 0xF) as never true, so the count passes 0xFFFF;
 # its path is fixed in sat_count.sby
-REGS=$ROOT/build/eco/sat_count/source/rtl/ddc_regs.sv
+REGS=$ROOT/rtl/ddc_regs.sv
 STUCK=$ROOT/build/formal/sat_count_stuck_regs.sv
-[ -f "$REGS" ] || fail "sat_count: $REGS not found (make eco-source)"
+[ -f "$REGS" ] || fail "sat_count: $REGS not found"
 mkdir -p "$ROOT/build/formal" || fail "cannot create $ROOT/build/formal"
 sed 's/!(&sat_count_full\[4 \* band +: 4\])/1'"'"'b1/' "$REGS" > "$STUCK" || fail "sat_count: cannot write $STUCK"
 cmp -s "$REGS" "$STUCK" && fail "sat_count: the stop condition was not found in $REGS"
-# the flag copy is sign-off's mutant 101 of the default draw on release 1.2: the condition of the load of E5's
+# the flag copy is sign-off's mutant 101 of the default draw on the release 1.2 ECO levels: the condition of the load of E5's
 # third nibble flag (index 6) inverted, in the flag's logic alone; the bench, whose counts stay far below
 # 0xE00, cannot tell it from the block
 FLAG=$ROOT/build/formal/sat_count_flag_regs.sv
@@ -50,4 +49,12 @@ cmp -s "$REGS" "$FLAG" && fail "sat_count: the nibble flag's load was not found 
 run sat_count prove PASS
 run sat_count stuck FAIL
 run sat_count flag FAIL
+
+# the deep copy lets cmd_ready count five places
+INPUT=$ROOT/rtl/cmd_input.sv
+DEEP=$ROOT/build/formal/reply_room_deep_input.sv
+sed 's/REPLY_DEPTH = 4;/REPLY_DEPTH = 5;/' "$INPUT" > "$DEEP" || fail "reply_room: cannot write $DEEP"
+cmp -s "$INPUT" "$DEEP" && fail "reply_room: the queue depth was not found in $INPUT"
+run reply_room prove PASS
+run reply_room deep FAIL
 echo "formal: PASS"

@@ -9,8 +9,10 @@ id     severity  failing case                                      fix          
 R1     serious   ``rsp_ready`` registered before use: a reply      ``rsp_ready`` drives the response output          ``+test=backpressure``: ``rsp_ready`` random and
                  word is sent twice, lost, or withdrawn.           registers' load enable directly, the one          toggling every clock, every reply word counted
                                                                    exception to input registration.                  once and in order
-R2     serious   A two-entry command skid with registered          The skid buffer holds every word in flight,       ``+test=commands``: back-to-back packets at full
-                 ``cmd_valid`` overflows or halves the rate.       the input register included.                      rate under response back-pressure
+R2     serious   A two-entry command skid with registered          No command skid. Every accepted word is decoded   ``+test=commands``: back-to-back packets at full
+                 ``cmd_valid`` overflows or halves the rate.       in the next cycle, and ``cmd_ready`` falls        rate under response back-pressure, the
+                                                                   before the words in flight could overfill the     ``+test=backpressure`` runs and the held-reply
+                                                                   four-entry reply queue.                           runs of the bench
 R3     serious   HB3 clocked every second clock keeps one          Rate-gated groups are clocked at least as often   ``+test=alternating`` (x[n] = 100 (-1)^n) and the
                  sample parity; a FIR delay line clocked at        as their input arrives: HB3's delay line at       noise runs, bit-exact on every band
                  its output rate loses every second input.         full rate, the FIR's at half rate.

@@ -84,7 +84,7 @@ The mean arrival and the port register offsets come from sign-off's clocks check
 Port budgets
 ------------
 
-The constraints of both modes time every port against the mean clock arrival, with a ``BUFx4_ASAP7_75t_R`` (ASAP7) or ``sg13g2_buf_4`` (IHP) driving every input, ``clk`` included, and 5 fF (ASAP7) or 15 fF (IHP) on every output. An input budget is the time from the mean arrival in which the chip must deliver the data at the pin. An output budget is the time that the chip may use outside the pin, up to and including its capture register's setup. Minimum delays are zero on every port.
+The constraints of both modes time every port except ``scan_en`` against the mean clock arrival, with a ``BUFx4_ASAP7_75t_R`` (ASAP7) or ``sg13g2_buf_4`` (IHP) driving every input, ``clk`` included, and 5 fF (ASAP7) or 15 fF (IHP) on every output. An input budget is the time from the mean arrival in which the chip must deliver the data at the pin. An output budget is the time that the chip may use outside the pin, up to and including its capture register's setup. Minimum delays are zero on every port.
 
 ====================  ============================================  =========  =========
 interface             ports                                         ASAP7      IHP
@@ -96,11 +96,12 @@ command stream        ``cmd_data``, ``cmd_valid`` in,               550 ps     3
 response stream       ``rsp_data``, ``rsp_valid`` out,              550 ps     3.3 ns
                       ``rsp_ready`` in
 reset                 ``rst_n`` in                                  400 ps     2.41 ns
-scan                  ``scan_en``, ``scan_in`` in, ``scan_out``     400 ps     2.41 ns
-                      out (40% of the period)
+scan                  ``scan_in`` in, ``scan_out`` out              400 ps     2.41 ns
+                      (40% of the period)
+scan enable           ``scan_en`` in                                not timed  not timed
 ====================  ============================================  =========  =========
 
-In the shift mode every port has 40% of the shift period: 2.0 ns on ASAP7 and 8.0 ns on IHP. ``rsp_ready`` is the one input that is not registered first. It drives the load enable of the response output registers, so the host's ready must meet the response budget directly.
+In the shift mode every other port has 40% of the shift period: 2.0 ns on ASAP7 and 8.0 ns on IHP. ``rsp_ready`` is the one input that is not registered first. It drives the load enable of the response output registers, so the host's ready must meet the response budget directly.
 
 
 Reset
@@ -142,7 +143,7 @@ The drops are the items ``drop/VDD`` and ``drop/VSS`` of the ir check and the po
 Scan
 ----
 
-The block has full scan in eight chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted at 200 MHz (ASAP7) and 50 MHz (IHP) with ``scan_en`` high, which also opens every clock gate. In functional mode ``scan_en`` must be held low. Sign-off holds ``scan_en`` by case analysis in both modes (low in ``func``, high in ``shift``), so its transitions are timed in neither. The test controller must change it while ``clk`` is stopped or with a margin that the chip's own timing covers.
+The block has full scan in eight chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted at 200 MHz (ASAP7) and 50 MHz (IHP) with ``scan_en`` high, which also opens every clock gate. In functional mode ``scan_en`` must be held low. Sign-off holds ``scan_en`` by case analysis in both modes (low in ``func``, high in ``shift``), so its transitions are timed in neither. The test controller must change ``scan_en`` only while ``clk`` is stopped.
 
 The chains are stitched by location after global placement (flow/scan.tcl). The scan flip-flops are split west to east into eight strips of equal count, chain 0 in the west. Each chain runs north through the west half of its strip and back south through the east half, row by row. No chain ends on the first stage of the reset synchronizer. The order of every chain is that of the final netlist, and build/flow/KIT/3_1_global_place.chains lists each chain's length and its first and last flip-flop.
 

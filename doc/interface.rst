@@ -1,7 +1,7 @@
 GNSS direct-RF down-converter interface
 ========================================
 
-The block has one clock, ``clk``, and one reset, ``rst_n``. Every other port is synchronous to the rising edge of ``clk``. Edges are numbered as in the specification (*GNSS direct-RF down-converter specification*, section Rates and sample numbering): E is the first edge that samples ``rst_n`` high after a reset, and edge k is edge E + 1 + k.
+The block has one clock, ``clk``, and one reset, ``rst_n``. Every other port is synchronous to the rising edge of ``clk``. Edges are numbered as in the specification (*GNSS direct-RF down-converter specification*, section Rates and sample numbering): F is the first edge that samples ``rst_n`` low, E is the first edge that samples it high after a reset, and edge k is edge E + 1 + k.
 
 
 Ports
@@ -36,7 +36,7 @@ Every output is driven directly by a flip-flop. Every input is captured by a fli
 Band outputs
 ------------
 
-``eX_valid`` is high for one cycle in four while the band is live, after edges k with k mod 4 = 1, and ``eX_i`` and ``eX_q`` then carry a new sample. They change only at such edges and hold their value in between. There is no backpressure, and the receiver must take every sample.
+``eX_valid`` is high for one cycle in four while the band is live, after edges k with k mod 4 = 1, and ``eX_i`` and ``eX_q`` then carry a new sample. They change only at such edges, and at edge F + 2 of a reset that falls on one, where the sample due there loads while ``eX_valid`` is low. They hold their value in between. There is no backpressure, and the receiver must take every sample.
 
 ``eX_mark`` is high in the cycle after edge S + 34 for every edge S that sampled ``adc_mark`` high, while the band is live. It is independent of ``eX_valid``. The specification gives the group delay and how to find the marked sample.
 
@@ -48,7 +48,7 @@ Command and response streams
 
 Both streams use valid and ready. A command word transfers at an edge where ``cmd_valid`` and ``cmd_ready`` are both high, and a reply word at an edge where ``rsp_valid`` and ``rsp_ready`` are both high. The host must hold a command word and ``cmd_valid`` until it transfers. The block holds ``rsp_data`` and ``rsp_valid`` until the reply word transfers.
 
-``cmd_ready`` is a register output and never depends on an input in the same cycle. The block accepts one command word per clock for as long as replies are taken. When the reply path backs up, ``cmd_ready`` falls, and every word accepted before it falls is kept and processed.
+``cmd_ready`` is a register output and never depends on an input in the same cycle. The block accepts one command word per clock for as long as replies are taken and the packets give no more reply words than command words (a successful read gives two reply words for its one command word). When the response stream backs up, ``cmd_ready`` falls. Every word accepted before it falls is processed, and its reply waits in the block.
 
 A packet is one header word, followed by one data word when the header's length bit is set. This holds for every opcode, reserved ones included, so a packet's extent is known from its header alone and framing survives any error.
 
@@ -93,17 +93,20 @@ Only the first cause in this order is reported. A packet with an error has no ef
 
 The timing below counts from edge a, at which the last word of a packet is accepted. A reply word is loaded onto ``rsp_data`` at the edge after which it is first on the port. The last word of a reply is the value word of a successful read, and the status word of any other reply.
 
-===================  ========================================  =========================================================
-port or effect       condition                                 timing
-===================  ========================================  =========================================================
-status word          command path idle, ``rsp_ready`` high     on ``rsp_data`` in the cycle after edge a + 2
-value word           as for the status word                    on ``rsp_data`` in the cycle after edge a + 3
-write                none                                      takes effect at edge a + 1
-``cmd_ready``        low at edge t, at which the last word     high in the cycle after edge t + 1, so the next command
-                     of a reply is loaded onto ``rsp_data``    word can be accepted at edge t + 2
-===================  ========================================  =========================================================
+===================  ============================================  =========================================================
+port or effect       condition                                     timing
+===================  ============================================  =========================================================
+status word          every reply word of an earlier packet         on ``rsp_data`` in the cycle after edge a + 2
+                     loaded onto ``rsp_data`` by edge a + 1,
+                     ``rsp_ready`` high at edge a + 2
+value word           as for the status word, and ``rsp_ready``     on ``rsp_data`` in the cycle after edge a + 3
+                     high at edge a + 3
+write                none                                          takes effect at edge a + 1
+``cmd_ready``        low at edge t, at which the last word of a    high in the cycle after edge t + 1, so the next command
+                     reply is loaded onto ``rsp_data``             word can be accepted at edge t + 2
+===================  ============================================  =========================================================
 
-A read returns the register as it stands after edge a, after every earlier packet has taken effect and before any later one. A reply keeps its place in the block until its last word is loaded onto ``rsp_data``, whether or not that word has transferred, and a command word is processed only when its reply has a place. The return of ``cmd_ready`` is therefore timed from that load, not from the transfer of the last word.
+A read returns the register as it stands after edge a, after every earlier packet has taken effect and before any later one. This and the write's timing apply whatever the response stream holds, because every accepted word is processed in the cycle after the edge that accepts it. The reply then waits in the block, which holds up to four replies. A reply keeps its place from edge a + 1 until its last word is loaded onto ``rsp_data``, whether or not that word has transferred. ``cmd_ready`` is low after edge t when at least four places are claimed at that edge, and high otherwise. A place is claimed by every packet whose last word was accepted by edge t - 1 and whose reply's last word was not loaded before edge t, and one more whenever ``cmd_ready`` is high at edge t, whether or not a word is accepted there. The return of ``cmd_ready`` is therefore timed from the load of a reply's last word, not from its transfer.
 
 
 Registers
@@ -122,12 +125,12 @@ address    name          type   contents
 0x13       E5_STATUS     W1C
 0x14       E6_CONFIG     RW
 0x15       E6_STATUS     W1C
-0x18       E1_SAT_COUNT  RO     band saturation count, below (release 1.2)
-0x19       E5_SAT_COUNT  RO     (release 1.2)
-0x1A       E6_SAT_COUNT  RO     (release 1.2)
+0x18       E1_SAT_COUNT  RO     band saturation count, below (from release 1.2)
+0x19       E5_SAT_COUNT  RO     (from release 1.2)
+0x1A       E6_SAT_COUNT  RO     (from release 1.2)
 =========  ============  =====  ======================================================
 
-Every other address is unmapped. The revision is 0x02 in release 1.2 and 0x01 in release 1.1, which has no count registers and leaves 0x18 to 0x1A unmapped. With ``FIR_TAPS`` = 22 the ID reads 0x0DDC1602 (release 1.1: 0x0DDC1601).
+Every other address is unmapped. The revision is 0x02 from release 1.2 on and 0x01 in release 1.1, which has no count registers and leaves 0x18 to 0x1A unmapped. With ``FIR_TAPS`` = 22 the ID reads 0x0DDC1602 (release 1.1: 0x0DDC1601).
 
 Band configuration (reset 0):
 
@@ -150,10 +153,11 @@ bits     field       meaning
 3        sat_hb3     HB3 saturated (sticky, write 1 to clear)
 4        sat_fir     channel FIR saturated (sticky, write 1 to clear)
 5        sat_out     output requantizer saturated (sticky, write 1 to clear)
-8        live        read only: the band is live
+8        live        read only: the band is live. A read accepted at a' + 1 or a' + 2 of a
+                     configuration write a' to a live band returns 1
 =======  ==========  ===================================================================
 
-Band saturation count (release 1.2, reset 0):
+Band saturation count (from release 1.2, reset 0):
 
 =======  ==========  ===================================================================
 bits     field       meaning
@@ -174,8 +178,8 @@ case                                                outcome
 ==================================================  ===================================================================
 clear and a new saturation event of one flag at     the flag stays set: the event wins
 the same edge
-read of a status register at the edge of an event   the read returns the value before the event; the flag is set for
-                                                    later reads
+read of a status register accepted at edge a, at    the read includes that event; an event at edge a + 1 is seen by
+which an event sets a flag                          later reads only
 any write to a configuration register with the      restarts the band, even with an unchanged value; refill counts
 enable bit set                                      from this write
 write to a configuration register with the enable   stops the band; flags keep their value
@@ -183,8 +187,8 @@ bit clear
 write to a status register                          clears the flags written with one; never restarts the band
 back-to-back writes to one register                 applied in packet order; the last one holds, and for a
                                                     configuration register refill counts from the last
-read of a configuration register during refill      returns the written value; status ``live`` reads 0 until the band
-                                                    is live
+read during the refill that follows a               a configuration read returns the written value; status ``live``
+configuration write a'                              reads 0 from edge a' + 3 until the band is live
 reads and writes of different registers in one      processed one packet at a time in order; no two packets take effect
 stream                                              at the same edge
 clear of ``sat_out`` taking effect at the edge at   the count is 1, and the flag stays set
@@ -203,7 +207,7 @@ event while the count is 0xFFFF                     the count stays at 0xFFFF un
 Reset at the interface
 ----------------------
 
-Let F be the first edge that samples ``rst_n`` low. From the cycle after edge F + 2 until edge E + 2, ``cmd_ready``, ``rsp_valid``, every ``eX_valid`` and every ``eX_mark`` are low and ``rsp_data`` is zero. A command word accepted at edge F, F + 1 or F + 2 is discarded with no reply. Reset ends every packet in both directions: the host withdraws any pending command word, discards a partial reply, and takes the first word after reset as a header. ``cmd_ready`` rises at edge E + 2, so the first command word can be accepted at edge E + 3. After reset every band is stopped and every register holds its reset value. ``rst_n`` must be low for at least 3 clock cycles.
+From the cycle after edge F + 2 until edge E + 2, ``cmd_ready``, ``rsp_valid``, every ``eX_valid`` and every ``eX_mark`` are low and ``rsp_data`` is zero. A command word accepted at edge F, F + 1 or F + 2 is discarded with no reply. Reset ends every packet in both directions: the host withdraws any pending command word, discards a partial reply, and takes the first word after reset as a header. ``cmd_ready`` rises at edge E + 2, so the first command word can be accepted at edge E + 3. After reset every band is stopped and every register holds its reset value. ``rst_n`` must be low for at least 3 clock cycles.
 
 
 Scan

@@ -3,7 +3,7 @@ GNSS direct-RF down-converter specification
 
 The down-converter takes four 8-bit real samples per clock from the converter back end and delivers three complex baseband streams, E1, E5 and E6, each at one sample per four clocks. Each band has its own mixer, whose local oscillator (LO) is a configured multiple of one sixteenth of the sample rate, followed by three half-band decimators, a decimating channel FIR and an output requantizer. Configuration arrives as packets on a 32-bit command stream and replies leave on a 32-bit response stream, both in the main clock domain. The ports, packets and registers are given in the interface specification (*GNSS direct-RF down-converter interface*).
 
-This specification describes release 1.2. It adds to release 1.1 a count of saturated output samples for each band (`Saturation counts`_) and raises the ID's revision from 0x01 to 0x02. Nothing else changes.
+This specification describes release 1.3. Releases 1.2 and 1.3 have the saturation counts (`Saturation counts`_) and read ID revision 0x02. Release 1.1 has no counts and reads revision 0x01.
 
 One RTL, top module ``gnss_ddc``, is hardened twice:
 
@@ -175,7 +175,7 @@ HB1                   3, full rate                         k + 4 to k + 6
 HB2                   3, full rate                         k + 7 to k + 9
 HB3                   4, half rate (k odd)                 k + 10, 12, 14, 16
 channel FIR           5, quarter rate (k = 4m + 3)         k + 17, 21, 25, 29, 33
-output register       1, ungated, loads only with valid    k + 34
+output register       1, ungated, at live valid edges      k + 34
 ====================  ===================================  ========================
 
 The latency is L = 34 clocks. Output sample m (newest input sample from word 4m + 3) is on the band port in the cycle after edge 4m + 37, and ``eX_valid`` is high in that cycle. ``eX_valid`` is therefore high only in cycles that follow edges k with k mod 4 = 1, one cycle in four.
@@ -188,28 +188,34 @@ The filter chain's group delay is G = 3 + 6 + 20 + 4 (N - 1) input samples, 113 
 Band start and refill
 ---------------------
 
-A band starts when its configuration register is written with the enable bit set. That is a write while the band is stopped, or any write to the configuration of a running band, which restarts it. Let a be the edge that accepts the last word of the write packet, with the command path idle and the response path not blocked. Then:
+A band starts when its configuration register is written with the enable bit set. That is a write while the band is stopped, or any write to the configuration of a running band, which restarts it. Let a be the edge that accepts the last word of the write packet. Then:
 
 - the register holds the new value from edge a + 1, and the band's lane configuration stage loads it at edge a + 2;
 - every word from word a + 1 on (captured at edge a + 1) is mixed with the new configuration;
 - ``eX_valid`` and ``eX_mark`` of the band are low in every cycle after edge a + 3;
 - the band becomes live at its first valid edge at or after a + R, with R = 128, and ``eX_valid`` and ``eX_mark`` resume from there.
 
+Samples delivered at edges a + 1 and a + 2 belong to the previous configuration and use its output shift.
+
 R covers the receptive field of one output sample, 2 (N - 1) + 15 words (57 for N = 22, 93 for N = 40), and the pipeline of 34 clocks, counted from word a + 1. The first output computed only from words taken since the start reaches the port at edge a + 49 + 2 (N - 1) at the earliest, which is a + 91 for N = 22 and a + 127 for N = 40, so R = 128 holds across the whole range. A write with the enable bit clear stops the band: ``eX_valid`` and ``eX_mark`` are low after edge a + 3, the band's gated clocks stop, and its datapath registers keep stale contents that are never delivered.
 
-A band is live from that first valid edge until edge a' + 3 of its next configuration write a', or until reset. ``eX_valid`` is high after each live edge k with k mod 4 = 1, and ``eX_mark`` after each live edge S + 34 whose S sampled ``adc_mark`` high. The band's output registers ``eX_i`` and ``eX_q`` load only at edges where ``eX_valid`` is driven high and hold their value otherwise.
+A band is live from that first valid edge until edge a' + 3 of its next configuration write a', or until reset. ``eX_valid`` is high after each live edge k with k mod 4 = 1, and ``eX_mark`` after each live edge S + 34 whose S sampled ``adc_mark`` high. The band's output registers ``eX_i`` and ``eX_q`` load a new sample at each live edge k with k mod 4 = 1. They change only at such edges, and at edge F + 2 of a reset (`Reset`_) that falls on one, where the sample due there loads while ``eX_valid`` is low. They hold their value in between.
 
 
 Saturation flags
 ----------------
 
-Each band has six sticky saturation flags, one for each requantizer: mixer, HB1, HB2, HB3, FIR and output (bits 0 to 5 of its status register). A stage's flag is set when the requantizer saturates the I or the Q component of a counted sample. A sample is counted only when every word in its receptive field was captured at or after edge a + 1 of the band's last start, so unreset or stale contents, refill and a stopped band clock never set a flag. In hardware each stage carries a valid bit, reset and on the ungated clock, that travels with its data and clears on a restart, and the event is a one-clock pulse taken on that stage's rate enable. An output-stage event counts only for a sample delivered with ``eX_valid``. Clearing is by writing one to the flag. The interface specification gives the outcome of a clear and an event in the same clock.
+Each band has six sticky saturation flags, one for each requantizer: mixer, HB1, HB2, HB3, FIR and output (bits 0 to 5 of its status register). A stage's flag is set when the requantizer saturates the I or the Q component of a counted sample. A sample is counted only when every word in its receptive field was captured at or after edge a + 1 of the start under which it is computed, so unreset or stale contents, refill and a stopped band clock never set a flag.
+
+A stage's flag is set three edges after the stage's last register loads the saturated sample. That is edge k + 6 (mixer), k + 9 (HB1), k + 12 (HB2), k + 19 (HB3) or k + 36 (FIR), where k is the word that holds the sample's newest input sample, and edge 4m + 39 for ``sat_out`` and output sample m. A sample of the previous configuration that a stage's last register loads by edge a' + 2 of a configuration write a' still sets that stage's flag, and a later one never does.
+
+In hardware each stage carries a valid bit, reset and on the ungated clock, that travels with its data and clears on a restart, and the event is a one-clock pulse taken on that stage's rate enable. An output-stage event counts only for a sample delivered with ``eX_valid``. Clearing is by writing one to the flag. The interface specification gives the outcome of a clear and an event in the same clock.
 
 
 Saturation counts
 -----------------
 
-Release 1.2 adds three read-only 16-bit counters, E1_SAT_COUNT, E5_SAT_COUNT and E6_SAT_COUNT, at addresses 0x18 to 0x1A. Each counts the events of its band's output requantizer, which are the events that set ``sat_out``, so a sample counts once when its I, its Q or both saturate, and only when it is delivered with ``eX_valid``. Output sample m, on the port in the cycle after edge 4m + 37, is counted at edge 4m + 39, the edge at which it also sets ``sat_out``.
+Each band has a read-only 16-bit saturation count, E1_SAT_COUNT, E5_SAT_COUNT and E6_SAT_COUNT at addresses 0x18 to 0x1A. Each counts the events of its band's output requantizer, which are the events that set ``sat_out``, so a sample counts once when its I, its Q or both saturate, and only when it is delivered with ``eX_valid``. Output sample m, on the port in the cycle after edge 4m + 37, is counted at edge 4m + 39, the edge at which it also sets ``sat_out``. A sample delivered with ``eX_valid`` up to edge a' + 2 of a configuration write a' still sets ``sat_out`` and is counted at its edge 4m + 39.
 
 - Each event adds one, and the count stops at 0xFFFF.
 - A write of one to ``sat_out`` clears the count at the same edge as the flag. The interface specification gives the outcome where a clear or a read meets an event.
@@ -221,7 +227,7 @@ In hardware the counters sit in the register block and take the same registered 
 Reset
 -----
 
-``rst_n`` is asynchronous, active low, and enters a two-flop synchronizer (wrapper ``reset_sync``). The synchronized reset acts synchronously on control state only: the phase counter, stage valid bits, refill counters, mark pipeline, gate enables, packet decoder, skid buffer, response path and registers. Datapath registers have no reset.
+``rst_n`` is asynchronous, active low, and enters a two-flop synchronizer (wrapper ``reset_sync``). The synchronized reset acts synchronously on control state only: the phase counter, stage valid bits, refill counters, mark pipeline, gate enables, command input, packet decoder, response path and registers. Datapath registers have no reset.
 
 Let F be the first rising edge at which ``rst_n`` is sampled low. Reset takes effect at edge F + 2: from the cycle after it, ``cmd_ready``, ``rsp_valid``, every ``eX_valid`` and every ``eX_mark`` are low, ``rsp_data`` is zero, and every band is stopped with its registers at their reset values. ``cmd_ready`` and ``rsp_valid`` still show their old values up to edge F + 2, so a command word accepted at edge F, F + 1 or F + 2 is discarded with no reply, and a reply word transferred at one of those edges may be the first half of a two-word reply, which the host discards.
 
@@ -278,7 +284,7 @@ region                     contents
 west column                input registers and shared LO products
 three lanes                E1 north, E5 middle, E6 south: mixer, filters, output requantizer, port
                            registers at the east pins
-north strip, centred       packet decoder, skid buffer, registers
+north strip, centred       command input, packet decoder, registers, response path
 =========================  ===========================================================================
 
 =======  ========================================================================  ============

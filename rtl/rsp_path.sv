@@ -18,6 +18,8 @@ module rsp_path (
   logic [31:0] entry_status [DEPTH];
   logic [31:0] entry_value [DEPTH];
   logic [DEPTH-1:0] entry_has_value;
+  logic [2:0]  write_count;
+  logic [2:0]  read_count;
   logic [1:0]  write_index;
   logic [1:0]  read_index;
   logic        second_word;
@@ -37,6 +39,12 @@ module rsp_path (
       entry_has_value[write_index] <= push_has_value;
     end
   end
+
+  // counts of pushed and finished replies, one bit wider than the index, so that held comes from registers alone
+  // and rsp_ready reaches only the read count's enable
+  assign write_index = write_count[1:0];
+  assign read_index = read_count[1:0];
+  assign held = write_count - read_count;
 
   assign head_full = held != 3'd0;
   assign head_last = second_word | ~entry_has_value[read_index];
@@ -63,17 +71,15 @@ module rsp_path (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      held <= 3'd0;
-      write_index <= 2'd0;
-      read_index <= 2'd0;
+      write_count <= 3'd0;
+      read_count <= 3'd0;
       second_word <= 1'b0;
     end else begin
-      held <= held + {2'b00, push} - {2'b00, finish};
       if (push) begin
-        write_index <= write_index + 2'd1;
+        write_count <= write_count + 3'd1;
       end
       if (finish) begin
-        read_index <= read_index + 2'd1;
+        read_count <= read_count + 3'd1;
       end
       if (advance) begin
         second_word <= ~finish;

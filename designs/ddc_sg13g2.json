@@ -57,7 +57,8 @@
       "+test=backpressure +seed=2",
       "+test=reset_traffic",
       "+test=reset_random +seed=1",
-      "+test=reset_random +seed=2"
+      "+test=reset_random +seed=2",
+      "+test=held_replies"
     ]
   },
   "spec": "doc/spec.rst",

@@ -55,4 +55,5 @@ plusargs = [
   "+test=reset_traffic",
   "+test=reset_random +seed=1",
   "+test=reset_random +seed=2",
+  "+test=held_replies",
 ]

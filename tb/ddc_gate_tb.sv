@@ -9,7 +9,6 @@ module ddc_gate_tb;
   typedef struct packed {
     int from_edge;
     bit enable;
-    int reply_due;
   } enable_change_t;
 
   ddc_tb bench ();
@@ -94,25 +93,16 @@ module ddc_gate_tb;
   bit settled_enable [BANDS] = '{default: 1'b0};
   bit model_enable [BANDS] = '{default: 1'b0};
   enable_change_t changes [BANDS][$];
-  int replies_taken = 0;
-  int replies_counted = 0;
   int stopped_checks = 0;
   int running_checks = 0;
   int starts = 0;
 
-  function automatic bit state_known(int band, int edge_number, output bit enable);
-    bit maybe_on;
-    bit maybe_off;
-    maybe_on = settled_enable[band];
-    maybe_off = !settled_enable[band];
-    foreach (changes[band][index]) begin
-      if (changes[band][index].from_edge <= edge_number) begin
-        if (changes[band][index].enable) maybe_on = 1'b1;
-        else maybe_off = 1'b1;
-      end
+  function automatic bit gate_enable(int band, int edge_number);
+    while (changes[band].size() > 0 && changes[band][0].from_edge <= edge_number) begin
+      settled_enable[band] = changes[band][0].enable;
+      changes[band].delete(0);
     end
-    enable = maybe_on;
-    return maybe_on != maybe_off;
+    return settled_enable[band];
   endfunction
 
   function automatic void check_edge(int edge_number);
@@ -123,7 +113,7 @@ module ddc_gate_tb;
     int count;
     word = edge_number - bench.release_edge - 1;
     for (int band = 0; band < BANDS; band++) begin
-      if (!state_known(band, edge_number, enable)) continue;
+      enable = gate_enable(band, edge_number);
       for (int group = 0; group < GROUPS; group++) begin
         gate = band * GROUPS + group;
         count = gate_edges[gate] - edges_seen[gate];
@@ -144,20 +134,6 @@ module ddc_gate_tb;
     end
   endfunction
 
-  // a write's effect is certain from the edge after its reply transfers
-  function automatic void follow_replies();
-    enable_change_t change;
-    replies_counted += bench.reply_words_taken - replies_taken;
-    for (int band = 0; band < BANDS; band++) begin
-      while (changes[band].size() > 0) begin
-        change = changes[band][0];
-        if (change.reply_due > replies_counted) break;
-        settled_enable[band] = change.enable;
-        changes[band].delete(0);
-      end
-    end
-  endfunction
-
   // a write accepted at edge a reaches the gate enable register at a + 2, so the gated edges change from a + 3
   function automatic void follow_writes(int edge_number);
     enable_change_t change;
@@ -166,7 +142,6 @@ module ddc_gate_tb;
       model_enable[band] = bench.model_config[band][0];
       change.from_edge = edge_number + 3;
       change.enable = model_enable[band];
-      change.reply_due = replies_counted + bench.reply_queue.size();
       changes[band].push_back(change);
       if (change.enable) starts++;
     end
@@ -188,10 +163,8 @@ module ddc_gate_tb;
         changes[band].delete();
       end
     end else if (armed) begin
-      follow_replies();
       follow_writes(edge_number);
     end
-    replies_taken = bench.reply_words_taken;
     for (int gate = 0; gate < GATES; gate++) edges_seen[gate] = gate_edges[gate];
   end
 

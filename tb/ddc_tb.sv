@@ -72,12 +72,12 @@ module ddc_tb;
     int must;
     int may;
     int due;
+    int serial;
     int timed;
     int packet;
     int count_band;
     int count_low;
     int count_high;
-    int clear_band;
   } reply_t;
 
   typedef struct packed {
@@ -425,16 +425,16 @@ module ddc_tb;
   int pending_count [BANDS];
   bit have_header = 1'b0;
   logic [31:0] header_word = '0;
-  bit header_idle = 1'b0;
   reply_t reply_queue [$];
   int packet_count = 0;
   int reply_words_expected = 0;
   int reply_words_taken = 0;
   int last_packet_edge = 0;
-  int last_stall_edge = -NEVER;
   int last_cmd_stall_edge = -NEVER;
   int cmd_stalls = 0;
-  bit test_expect_pending = 1'b0;
+  int words_pushed = 0;
+  int words_loaded = 0;
+  int test_expect_reads = 0;
   logic [31:0] test_expect_value = '0;
   logic [31:0] test_expect_mask = '0;
 
@@ -445,7 +445,6 @@ module ddc_tb;
   int event_must [BANDS];
   int event_may [BANDS];
   int clear_edge [BANDS];
-  bit clear_open [BANDS];
   bit count_read_since_clear [BANDS];
   int events_since_read [BANDS];
   int count_read_edge [BANDS];
@@ -467,6 +466,7 @@ module ddc_tb;
   int clears_with_event = 0;
   int events_lost_to_clear = 0;
   int reads_at_event_edge = 0;
+  int reset_loads_checked = 0;
 
   function automatic band_record_t stopped_record();
     band_record_t record;
@@ -548,7 +548,6 @@ module ddc_tb;
       count_high[band] = 0;
       event_edge[band] = -NEVER;
       clear_edge[band] = -NEVER;
-      clear_open[band] = 1'b0;
       count_read_since_clear[band] = 1'b0;
       events_since_read[band] = 0;
       count_read_edge[band] = -NEVER;
@@ -603,8 +602,6 @@ module ddc_tb;
         count_low[band] = (count_low[band] + must > COUNT_LIMIT) ? COUNT_LIMIT : count_low[band] + must;
         count_high[band] = (count_high[band] + may > COUNT_LIMIT) ? COUNT_LIMIT : count_high[band] + may;
       end
-      // a clear taken in a stall acts at an edge that is known only once its reply has left
-      if (clear_open[band]) count_low[band] = 0;
       events_since_read[band] += must;
     end
   endfunction
@@ -621,7 +618,8 @@ module ddc_tb;
     end
     have_header = 1'b0;
     reply_queue.delete();
-    test_expect_pending = 1'b0;
+    words_loaded = words_pushed;
+    test_expect_reads = 0;
     count_reset();
   endfunction
 
@@ -634,12 +632,8 @@ module ddc_tb;
     return address >= ADDR_E1_SAT_COUNT && address < ADDR_E1_SAT_COUNT + BANDS;
   endfunction
 
-  function automatic bit flowing();
-    return edge_count - last_stall_edge > 8;
-  endfunction
-
   function automatic void push_reply(logic [31:0] value, logic [31:0] mask, int flags_band, int must, int may,
-                                     int due, bit timed, bit with_test, int count_band = -1, int clear_band = -1);
+                                     int due, bit with_test, int count_band = -1);
     reply_t reply;
     reply.value = value;
     reply.mask = mask;
@@ -649,14 +643,21 @@ module ddc_tb;
     reply.must = must;
     reply.may = may;
     reply.due = due;
-    reply.timed = timed ? 1 : 0;
+    reply.serial = words_pushed;
+    reply.timed = 0;
     reply.packet = packet_count;
     reply.count_band = count_band;
     reply.count_low = (count_band >= 0) ? count_low[count_band] : 0;
-    reply.count_high = (count_band < 0) ? 0 : flowing() ? count_high[count_band] : COUNT_LIMIT;
-    reply.clear_band = clear_band;
+    reply.count_high = (count_band >= 0) ? count_high[count_band] : 0;
     reply_queue.push_back(reply);
+    words_pushed++;
     reply_words_expected++;
+  endfunction
+
+  function automatic bit take_test_expectation();
+    if (test_expect_reads == 0) return 1'b0;
+    test_expect_reads--;
+    return 1'b1;
   endfunction
 
   function automatic void start_band(int band, logic [31:0] data, int word);
@@ -677,8 +678,6 @@ module ddc_tb;
       if (record.set < 0)
         fail($sformatf("bench: no expected data for %s k=%0d s=%0d", case_name(stim_case), record.lo, record.shift));
     end
-    if (record.enable != 0 && !flowing())
-      fail($sformatf("bench: band %0d started while the command path stalls", band));
     if (record.enable != 0) start_phase_seen[band][word % 4]++;
     if (pending_count[band] >= 4) fail("bench: too many configuration writes in flight");
     else begin
@@ -700,7 +699,6 @@ module ddc_tb;
     logic [31:0] mask;
     int must;
     int may;
-    bit timed;
     opcode = int'(header[31:28]);
     length = header[27];
     tag = header[23:16];
@@ -714,24 +712,20 @@ module ddc_tb;
     else if (opcode == OP_WRITE && (address == ADDR_ID || is_count(address))) error = ERR_READ_ONLY;
     else error = 0;
     error_codes_seen[error]++;
-    timed = header_idle;
     status = {header[31:28], (error == 0 && opcode == OP_READ) ? 1'b1 : 1'b0, 3'b000, tag, 8'(error), address};
     band = (int'(address) - 16) / 2;
-    push_reply(status, '1, -1, 0, 0, edge_number + 2, timed, 1'b0, -1,
-               (error == 0 && opcode == OP_WRITE && address >= 8'h10 && address <= 8'h15 && address[0] && data[5])
-               ? band : -1);
+    push_reply(status, '1, -1, 0, 0, edge_number + 2, 1'b0);
     if (error == 0 && opcode == OP_READ && is_count(address)) begin
       band = int'(address - ADDR_E1_SAT_COUNT);
       if (count_event_edge[band] == edge_number) reads_at_event_edge++;
-      if (flowing() && count_low[band] == count_high[band]) begin
+      if (count_low[band] == count_high[band]) begin
         counts_exact++;
         if (count_low[band] != 0) counts_exact_nonzero++;
       end
       count_read_since_clear[band] = 1'b1;
       events_since_read[band] = 0;
       count_read_edge[band] = edge_number;
-      push_reply(32'(count_low[band]), 32'hffff_0000, -1, 0, 0, edge_number + 3, timed, test_expect_pending, band);
-      test_expect_pending = 1'b0;
+      push_reply(32'(count_low[band]), 32'hffff_0000, -1, 0, 0, edge_number + 3, take_test_expectation(), band);
     end else if (error == 0 && opcode == OP_READ) begin
       mask = '1;
       must = 0;
@@ -742,13 +736,11 @@ module ddc_tb;
       else begin
         value = band_live(band, word) ? LIVE_BIT : '0;
         mask = ~FLAG_MASK;
-        if (!flowing()) mask &= ~LIVE_BIT;
         must = sticky_must[band] | continuous_flags(band, word);
         may = sticky_may[band] | possible_flags(band, word) | must;
       end
-      push_reply(value, mask, (address >= 8'h10 && address[0]) ? band : -1, must, may, edge_number + 3, timed,
-                 test_expect_pending);
-      test_expect_pending = 1'b0;
+      push_reply(value, mask, (address >= 8'h10 && address[0]) ? band : -1, must, may, edge_number + 3,
+                 take_test_expectation());
     end
     if (error == 0 && opcode == OP_WRITE) begin
       if (address == ADDR_SCRATCH) model_scratch = data;
@@ -763,10 +755,7 @@ module ddc_tb;
             last_clear_word[band][bit_index] = word;
           end
         end
-        if (data[5]) begin
-          clear_edge[band] = edge_number + 1;
-          if (!flowing()) clear_open[band] = 1'b1;
-        end
+        if (data[5]) clear_edge[band] = edge_number + 1;
       end
     end
   endfunction
@@ -774,7 +763,6 @@ module ddc_tb;
   function automatic void command_word(logic [31:0] word, int edge_number);
     if (!have_header) begin
       header_word = word;
-      header_idle = reply_queue.size() == 0;
       if (word[27]) have_header = 1'b1;
       else process_packet(word, '0, edge_number);
     end else begin
@@ -801,7 +789,6 @@ module ddc_tb;
     if (reply.count_band >= 0 && (int'(data[15:0]) < reply.count_low || int'(data[15:0]) > reply.count_high))
       fail($sformatf("band %0d saturation count %0d, expected %0d to %0d", reply.count_band, data[15:0],
                      reply.count_low, reply.count_high));
-    if (reply.clear_band >= 0) clear_open[reply.clear_band] = 1'b0;
     if (reply.flags_band >= 0) begin
       flags = int'(data & FLAG_MASK);
       if ((flags & ~reply.may) != 0 || (flags & reply.must) != reply.must)
@@ -816,6 +803,12 @@ module ddc_tb;
   bit rsp_taken = 1'b0;
   bit rsp_shown = 1'b0;
   logic [31:0] rsp_shown_data = '0;
+  bit ready_at_edge = 1'b0;
+
+  // the sample that each band loads at edge F + 2 of a reset, if that is one of its valid edges
+  bit reset_load_due [BANDS];
+  bit reset_load_known [BANDS];
+  logic [15:0] reset_load_value [BANDS];
 
   always @(posedge clk) begin
     edge_count = edge_count + 1;
@@ -842,12 +835,14 @@ module ddc_tb;
     end
 
     rsp_taken = rsp_valid && rsp_ready;
+    ready_at_edge = rsp_ready;
     if (rsp_taken && modeling) reply_transfer(rsp_data);
-    if (!rsp_ready) begin
-      foreach (reply_queue[index]) if (reply_queue[index].due >= edge_count) reply_queue[index].timed = 0;
-    end
     if (reset_effect_due && edge_count == reset_edge + 2) begin
       reset_effect_due = 1'b0;
+      for (int band = 0; band < BANDS; band++) begin
+        reset_load_due[band] = band_live(band, word_now()) && word_now() % 4 == 1;
+        reset_load_known[band] = expected_sample(band, word_now(), reset_load_value[band]);
+      end
       model_reset();
       if (arm_at_reset) begin
         arm_at_reset = 1'b0;
@@ -862,11 +857,9 @@ module ddc_tb;
     if (cmd_taken && modeling && (in_reset || reset_effect_due)) words_in_reset++;
     if (cmd_taken && first_accept_edge < 0 && !in_reset) first_accept_edge = edge_count;
     if (cmd_valid && !cmd_ready && !in_reset && edge_count > release_edge + 2) begin
-      last_stall_edge = edge_count;
       last_cmd_stall_edge = edge_count;
       cmd_stalls++;
     end
-    if (rsp_valid && !rsp_ready) last_stall_edge = edge_count;
 
     if (!in_reset && edge_count > release_edge) mark_history[word_now() % MARK_HISTORY] = adc_mark;
   end
@@ -909,16 +902,72 @@ module ddc_tb;
     if (rsp_valid && reply_queue.size() == 0) fail("rsp_valid with no reply outstanding");
     if (rsp_shown && !rsp_taken && (!rsp_valid || rsp_data != rsp_shown_data))
       fail($sformatf("reply word %08h withdrawn or changed to %08h without a transfer", rsp_shown_data, rsp_data));
-    if (reply_queue.size() > 0 && reply_queue[0].timed != 0) begin
-      if (edge_count == reply_queue[0].due - 1 && rsp_valid)
-        fail($sformatf("reply of packet %0d on the port before edge a + 2", reply_queue[0].packet));
-      if (edge_count == reply_queue[0].due && !rsp_valid)
-        fail($sformatf("reply of packet %0d not on the port after edge a + 2 with the path idle",
-                       reply_queue[0].packet));
-      if (edge_count == reply_queue[0].due) timed_replies++;
+
+    // a reply word is loaded at its edge (a + 2 for a status word, a + 3 for a value word) when every word ahead
+    // of it was loaded by the edge before and rsp_ready is high at its edge, and never earlier
+    if (rsp_valid && (!rsp_shown || rsp_taken) && reply_queue.size() > 0) begin
+      if (reply_queue[0].serial != words_loaded)
+        fail($sformatf("bench: reply word %0d loaded, expected word %0d", reply_queue[0].serial, words_loaded));
+      if (edge_count < reply_queue[0].due)
+        fail($sformatf("reply word of packet %0d loaded at edge %0d, before its edge %0d", reply_queue[0].packet,
+                       edge_count, reply_queue[0].due));
+      words_loaded = reply_queue[0].serial + 1;
+    end
+    foreach (reply_queue[index]) begin
+      if (edge_count == reply_queue[index].due - 1)
+        reply_queue[index].timed = (words_loaded == reply_queue[index].serial) ? 1 : 0;
+      if (edge_count == reply_queue[index].due && reply_queue[index].timed != 0 && ready_at_edge) begin
+        if (words_loaded <= reply_queue[index].serial)
+          fail($sformatf("reply word of packet %0d not loaded at edge %0d, with every word ahead of it loaded",
+                         reply_queue[index].packet, edge_count));
+        else timed_replies++;
+      end
     end
     rsp_shown = rsp_valid;
     rsp_shown_data = rsp_data;
+  endfunction
+
+  // the sample due on a valid edge of a live band, where the bench knows it
+  function automatic bit expected_sample(int band, int word, output logic [15:0] want);
+    band_record_t record;
+    int sample;
+    int flags;
+    promote(band, word);
+    record = current_record[band];
+    sample = (word - FIRST_OUTPUT_EDGE) / 4;
+    want = '0;
+    case (record.stim)
+      STIM_FILE: begin
+        if (record.set >= 0 && sample < set_lines[record.set]) want = expect_iq[record.set][sample];
+        return 1'b1;
+      end
+      STIM_CONST: begin
+        if (record.lo != 0) return 1'b0;
+        want = {8'(level_chain(record.level, record.shift, flags)), 8'h00};
+        return 1'b1;
+      end
+      STIM_RANDOM: return 1'b0;
+      STIM_ODD: return 1'b0;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // in reset the port registers hold, except at edge F + 2 on a valid edge of a live band, which loads its sample
+  // while valid is driven low
+  function automatic void check_reset_hold(int band);
+    bit changed;
+    changed = band_i[band] !== last_i[band] || band_q[band] !== last_q[band];
+    if (hold_armed[band] && edge_count == reset_edge + 2 && reset_load_due[band]) begin
+      if (reset_load_known[band] && {band_i[band], band_q[band]} !== reset_load_value[band])
+        fail($sformatf("band %0d at edge F + 2 of a reset: got I %02h Q %02h, expected I %02h Q %02h", band,
+                       band_i[band], band_q[band], reset_load_value[band][15:8], reset_load_value[band][7:0]));
+      else if (reset_load_known[band] && changed) reset_loads_checked++;
+    end else if (hold_armed[band] && changed) begin
+      fail($sformatf("band %0d output changed at edge F + %0d of a reset", band, edge_count - reset_edge));
+    end
+    hold_armed[band] = 1'b1;
+    last_i[band] = band_i[band];
+    last_q[band] = band_q[band];
   endfunction
 
   function automatic void check_band(int band, int word);
@@ -929,7 +978,6 @@ module ddc_tb;
     bit data_known;
     logic [15:0] want;
     int sample;
-    int flags;
     live = band_live(band, word);
     record = current_record[band];
     want_valid = live && (word % 4 == 1);
@@ -946,21 +994,8 @@ module ddc_tb;
     if (want_valid) schedule_event(band, (word - FIRST_OUTPUT_EDGE) / 4);
     if (want_valid && band_valid[band]) begin
       sample = (word - FIRST_OUTPUT_EDGE) / 4;
-      data_known = 1'b1;
-      want = '0;
-      case (record.stim)
-        STIM_FILE: begin
-          want = (sample < set_lines[record.set]) ? expect_iq[record.set][sample] : '0;
-          checked_outputs_by_lo[record.lo]++;
-        end
-        STIM_CONST: begin
-          if (record.lo == 0) want = {8'(level_chain(record.level, record.shift, flags)), 8'h00};
-          else data_known = 1'b0;
-        end
-        STIM_RANDOM: data_known = 1'b0;
-        STIM_ODD: data_known = 1'b0;
-        default: want = '0;
-      endcase
+      data_known = expected_sample(band, word, want);
+      if (record.stim == STIM_FILE) checked_outputs_by_lo[record.lo]++;
       if (data_known && {band_i[band], band_q[band]} !== want)
         fail($sformatf("band %0d sample %0d (k=%0d s=%0d): got I %02h Q %02h, expected I %02h Q %02h", band, sample,
                        record.lo, record.shift, band_i[band], band_q[band], want[15:8], want[7:0]));
@@ -1002,21 +1037,23 @@ module ddc_tb;
       for (int band = 0; band < BANDS; band++) begin
         if (band_valid[band] !== 1'b0) fail($sformatf("band %0d valid high in reset", band));
         if (band_mark[band] !== 1'b0) fail($sformatf("band %0d mark high in reset", band));
-        hold_armed[band] = 1'b0;
+        check_reset_hold(band);
       end
       rsp_shown = 1'b0;
       ready_shown = 1'b1;
       ready_due = -NEVER;
       return;
     end
+    word = word_now();
+
+    // the bands run on at edges F and F + 1, and the replies in flight are discarded
     if (in_reset || reset_effect_due) begin
       rsp_shown = 1'b0;
       ready_shown = 1'b1;
       ready_due = -NEVER;
-      for (int band = 0; band < BANDS; band++) hold_armed[band] = 1'b0;
+      for (int band = 0; band < BANDS; band++) check_band(band, word);
       return;
     end
-    word = word_now();
     if (word == 1 && cmd_ready !== 1'b1) fail("cmd_ready not high after edge E + 2");
     if (collect_marks && mark_at(word)) mark_words.push_back(word);
     check_ready_return();
@@ -1146,8 +1183,8 @@ module ddc_tb;
     send(header(OP_READ, 1'b0, address), gap);
   endfunction
 
-  function automatic void expect_next_read(logic [31:0] value, logic [31:0] mask = '1);
-    test_expect_pending = 1'b1;
+  function automatic void expect_next_read(logic [31:0] value, logic [31:0] mask = '1, int reads = 1);
+    test_expect_reads = reads;
     test_expect_value = value;
     test_expect_mask = mask;
   endfunction
@@ -1191,10 +1228,6 @@ module ddc_tb;
     end
   endtask
 
-  task automatic wait_flowing();
-    while (!flowing()) @(tick);
-  endtask
-
   task automatic write_reg(logic [7:0] address, logic [31:0] data);
     send_write(address, data);
     wait_idle();
@@ -1215,7 +1248,6 @@ module ddc_tb;
   // the data word of a write is accepted at the given word, with the path idle
   task automatic write_at_word(logic [7:0] address, logic [31:0] data, int word);
     wait_idle();
-    wait_flowing();
     if (word_now() > word - 3) begin
       fail($sformatf("bench: write planned for word %0d, now %0d", word, word_now()));
       return;
@@ -1236,13 +1268,11 @@ module ddc_tb;
 
   task automatic write_in_phase(logic [7:0] address, logic [31:0] data, int phase, int earliest = 0);
     wait_idle();
-    wait_flowing();
     write_at_word(address, data, next_in_phase(phase, earliest));
   endtask
 
   task automatic start_config(int band, int lo, int shift);
     wait_idle();
-    wait_flowing();
     write_reg(config_address(band), config_value(lo, shift));
   endtask
 
@@ -1450,7 +1480,6 @@ module ddc_tb;
     // E6 counts every output sample: a read and a clear back to back, from each word phase
     for (int phase = 0; phase < 4; phase++) begin
       wait_idle();
-      wait_flowing();
       while (word_now() % 4 != phase) @(tick);
       send_read(count_address(2));
       send_write(status_address(2), 32'h20);
@@ -1519,6 +1548,18 @@ module ddc_tb;
     case_pass(CASE_BOUNDARY, 4, 2, 0, 0, 0, 7);
     if (flags_confirmed != 6'h3f) fail($sformatf("saturation confirmed only for flags %02h", flags_confirmed));
     if (counts_exact_nonzero < 20) fail($sformatf("only %0d nonzero counts read exactly", counts_exact_nonzero));
+
+    // every count carries into its top nibble at 0xEFF after 3,840 events; the stop at 0xFFFF, 65,535 events
+    // deep, is proved by make formal instead, since this bench also runs on both netlists
+    reset_into(STIM_CONST, CASE_NOISE, -128);
+    for (int band = 0; band < BANDS; band++) start_config(band, 0, 3);
+    wait_word(15600);
+    read_all_counts();
+    for (int band = 0; band < BANDS; band++)
+      if (count_low[band] <= 16'h0f00 || count_low[band] != count_high[band])
+        fail($sformatf("bench: band %0d count %0d to %0d, not exactly past 0xF00", band, count_low[band],
+                       count_high[band]));
+
   endtask
 
   task automatic isolate_status(int band);
@@ -1763,13 +1804,13 @@ module ddc_tb;
     logic [31:0] data;
     gap = (random_below(10) < 7) ? 0 : random_below(4);
     data = random32();
-    case (random_below(13))
+    case (random_below(16))
       0, 1: send_write(ADDR_SCRATCH, data, gap);
       2, 3: send_read(ADDR_SCRATCH, gap);
       4: send_read(ADDR_ID, gap);
       5: send_read(config_address(random_below(3)), gap);
       6: send_read(status_address(random_below(3)), gap);
-      7: send_write(config_address(random_below(3)), data & ~32'h1, gap);
+      7: send_write(config_address(random_below(2)), data & ~32'h1, gap);
       8: send_write(status_address(random_below(3)), data, gap);
       9: begin
         opcode = random_below(14);
@@ -1782,20 +1823,29 @@ module ddc_tb;
         send(header(OP_READ, 1'b1, ADDR_SCRATCH), gap);
         send(data);
       end
-      default: begin
+      12: begin
         send_read(8'(8'h20 + random_below(200)), gap);
         send_write(8'(8'h20 + random_below(200)), data);
+      end
+      13: send_read(count_address(2), gap);
+      14: send_read(status_address(2), gap);
+      default: begin
+        if (random_below(8) == 0) send_write(config_address(2), config_value(0, 3, random_below(3) != 0), gap);
+        else send_read(count_address(random_below(3)), gap);
       end
     endcase
   endfunction
 
+  // E6 saturates every output sample while it runs, so that a read sampled at a wrong edge shows in its count,
+  // flags or live bit
   task automatic run_backpressure();
-    int modes [5];
-    int percents [5];
-    modes = '{READY_RANDOM, READY_TOGGLE, READY_RANDOM, READY_RANDOM, READY_TOGGLE};
-    percents = '{50, 0, 90, 15, 0};
-    reset_into(STIM_ZERO);
-    for (int phase = 0; phase < 5; phase++) begin
+    int modes [6];
+    int percents [6];
+    modes = '{READY_RANDOM, READY_TOGGLE, READY_RANDOM, READY_RANDOM, READY_TOGGLE, READY_HIGH};
+    percents = '{50, 0, 90, 15, 0, 100};
+    reset_into(STIM_CONST, CASE_NOISE, -128);
+    start_config(2, 0, 3);
+    for (int phase = 0; phase < 6; phase++) begin
       ready_mode = modes[phase];
       ready_percent = percents[phase];
       for (int packet = 0; packet < 120; packet++) begin
@@ -1812,6 +1862,71 @@ module ddc_tb;
     if (reply_words_expected != reply_words_taken) fail("reply words lost or repeated");
     $display("backpressure: cmd_ready return checked %0d times", ready_returns);
     if (ready_returns < 20) fail("cmd_ready return checked too rarely");
+  endtask
+
+  task automatic check_last_accept(int word);
+    if (word_at(last_packet_edge) != word)
+      fail($sformatf("bench: last packet accepted at word %0d, planned %0d", word_at(last_packet_edge), word));
+  endtask
+
+  // each packet takes effect at the edges counted from its edge a, whatever the reply path holds
+  task automatic run_held_replies();
+    // E1 saturates every output sample from k = 133 and counts at k = 135, 139 and so on; four count reads at
+    // k = 155 to 158 wait behind the reply stream that rsp_ready holds from k = 154 to 192
+    reset_into(STIM_CONST, CASE_NOISE, 100);
+    write_at_word(config_address(0), config_value(0, 7), 3);
+    wait_word(152);
+    ready_mode = READY_LOW;
+    wait_word(153);
+    expect_next_read(32'h6, '1, 4);
+    for (int read = 0; read < 4; read++) send_read(count_address(0));
+    wait_word(191);
+    ready_mode = READY_HIGH;
+    wait_idle();
+    check_last_accept(158);
+
+    // E1 is live from k = 133: status reads at k = 131 and 132 behind two held replies read the live bit 0, and a
+    // stop written at k = 151 and 152 behind two held replies leaves valid and mark low after k = 155
+    reset_into(STIM_ZERO);
+    force_marks(112, 130);
+    write_at_word(config_address(0), config_value(13, 4), 4);
+    wait_word(124);
+    ready_mode = READY_LOW;
+    wait_word(127);
+    expect_next_read(32'h0, '1, 4);
+    send_read(ADDR_SCRATCH);
+    send_read(ADDR_SCRATCH);
+    send_read(status_address(0));
+    send_read(status_address(0));
+    wait_word(134);
+    ready_mode = READY_HIGH;
+    check_last_accept(132);
+    wait_word(143);
+    ready_mode = READY_LOW;
+    wait_word(147);
+    send_read(ADDR_SCRATCH);
+    send_read(ADDR_ID);
+    send_write(config_address(0), 32'h0);
+    wait_word(163);
+    ready_mode = READY_HIGH;
+    wait_idle();
+    check_last_accept(152);
+    read_expect(status_address(0), 32'h0);
+
+    // the header of a two-word packet accepted behind two held replies, and its data word at k = 63, the edge
+    // at which rsp_ready rises: its status word is due at k = 65
+    reset_into(STIM_ZERO);
+    ready_mode = READY_LOW;
+    for (int packet = 0; packet < 3; packet++) send_write(ADDR_SCRATCH, 32'h4000 + packet);
+    wait_word(60);
+    send(header(7, 1'b1, config_address(0)));
+    send({4'(OP_WRITE), 1'b1, 3'b0, 8'h00, 8'h00, config_address(0)});
+    wait_word(61);
+    ready_mode = READY_HIGH;
+    wait_idle();
+    check_last_accept(63);
+    read_expect(config_address(0), 32'h0);
+    read_expect(ADDR_SCRATCH, 32'h4002);
   endtask
 
   // rst_n sampled low first at a chosen edge after a packet's header
@@ -1875,13 +1990,16 @@ module ddc_tb;
     if (words_in_reset == 0) fail("no command word was accepted in the reset window");
     if (pending_data == 0) fail("no reset fell with a data word pending and cmd_ready low");
 
-    // rst_n falling in each clock of the valid period, bands live
+    // rst_n falling in each clock of the valid period, bands live on noise
+    begin_epoch(STIM_FILE, CASE_NOISE);
     for (int phase = 0; phase < 4; phase++) begin
-      start_config(0, 2, 1);
-      start_config(2, 11, 0);
+      start_config(0, 2, 2);
+      start_config(2, 11, 2);
       wait_live(0);
       wait_live(2);
-      wait_cycles(8);
+
+      // the case's noise reaches the outputs from word 433
+      wait_word(440);
       while ((word_now() + 1) % 4 != phase) @(tick);
       pulse_reset(3, 2);
       expect_next_read(32'h0);
@@ -1913,6 +2031,8 @@ module ddc_tb;
       read_all_counts();
     end
     begin_epoch(STIM_ZERO);
+    $display("reset_traffic: %0d new samples checked at edge F + 2", reset_loads_checked);
+    if (reset_loads_checked == 0) fail("no new sample loaded at edge F + 2 of a reset");
 
     // rst_n edges away from the clock edge
     start_config(1, 5, 5);
@@ -1934,6 +2054,7 @@ module ddc_tb;
     checking = 1'b0;
     modeling = 1'b0;
     random_inputs = 1'b1;
+    for (int band = 0; band < BANDS; band++) hold_armed[band] = 1'b0;
     repeat (clocks) begin
       @(tick);
       if (random_below(40) == 0) rst_n = ~rst_n;
@@ -2049,7 +2170,7 @@ module ddc_tb;
         run_alternating();
       end
       "saturation": begin
-        watchdog_edges = 26000;
+        watchdog_edges = 290000;
         run_saturation();
       end
       "marks": begin
@@ -2067,6 +2188,10 @@ module ddc_tb;
       "reset_traffic": begin
         watchdog_edges = 8000;
         run_reset_traffic();
+      end
+      "held_replies": begin
+        watchdog_edges = 2000;
+        run_held_replies();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -128,7 +128,7 @@ drc-seed-%:
 	@tail -1 $(DRC_COVERAGE_OUT)/seed$*.log
 
 # every database of a release's build by SHA-256, and the check of a rebuild against that list
-RELEASE_DIGEST := runs/release-1.1.sha256
+RELEASE_DIGEST := runs/release-1.3.sha256
 RELEASE_DIGEST_FILES := 1_synth.v 1_synth.odb 2_floorplan.odb 3_1_global_place.odb 3_1_global_place.chains 3_place.odb \
 	4_cts.odb 5_1_global_route.odb 5_route.odb 5_3_fill.odb 5_4_eco_global_route.odb 5_4_eco.odb 6_final.odb 6_final.def
 

@@ -265,7 +265,7 @@ Full scan with eight chains, ``scan_in[i]`` to ``scan_out[i]``, shifted at 200 M
 Floorplan and power
 -------------------
 
-The outline is a 2:1 east-west rectangle sized at RTL freeze for 60% (ASAP7) and 58% (IHP) utilization of the frozen cell area, then fixed. The first estimates were 150 x 75 um and 1,500 x 750 um. The design came out larger than planned. The RTL is frozen at commit 45f7a73, whose cell area after scan swap and tie sharing, taps excluded, is 9,264.2 um2 (ASAP7) and 1,145,465.2 um2 (IHP). The core is one margin (1.08 um and 3.78 um) inside the die, and its height is rounded up to a whole pair of rows:
+The outline is a 2:1 east-west rectangle sized at RTL freeze for 60% (ASAP7) and 58% (IHP) utilization of the frozen cell area, then fixed. The first estimates were 150 x 75 um and 1,500 x 750 um. The design came out larger than planned. The RTL was frozen at commit 45f7a73, whose cell area after scan swap and tie sharing, taps excluded, is 9,264.2 um2 (ASAP7) and 1,145,465.2 um2 (IHP). The outline stays fixed for every later RTL. The core is one margin (1.08 um and 3.78 um) inside the die, and its height is rounded up to a whole pair of rows:
 
 =======  =======================  =======================  =====================
 kit      die (um)                 core (um)                utilization of core

@@ -1,9 +1,20 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit 45f7a73 (``rtl/`` and ``rtl/asap7/``, ``rtl/sg13g2/`` unchanged since). After the
-freeze an RTL change needs a reason from a report, a review or a failing test, and each such change is listed
-here with its report line. None has been made.
+The RTL was frozen at commit 45f7a73 (``rtl/`` and ``rtl/asap7/``, ``rtl/sg13g2/``). After the freeze an RTL
+change needs a reason from a report, a review or a failing test, and each such change is listed here with its
+report line. The outline stays as fixed at the freeze.
+
+============  ===============================================  ==============================================
+commits       change                                           reason
+============  ===============================================  ==============================================
+0780127       the saturation counts and ID revision 0x02 of    release 1.2, made as the ECO sat_count on the
+              release 1.2 (eco/sat_count/rtl.patch) applied    release 1.1 layouts (runs/eco_sat_count.rst),
+              to rtl/ddc_regs.sv                               laid out again here with the next change
+f626f2a,      every accepted command word decoded in the       reads and writes behind two held replies took
+fc7133b,      cycle after its edge, four reply places, no      effect late; ``+test=held_replies`` fails on
+7daf7aa       command skid                                     0780127 (runs/accept_edge.rst)
+============  ===============================================  ==============================================
 
 Why this commit
 ---------------

@@ -103,11 +103,12 @@ signoff:
 
 # ASAP7 DRC over the whole die: sign-off's drc check judges 36 of the die's 162 windows of 10 um, drawn by
 # --seed with more weight on windows with more signal wires; the first 15 draws (0 is the whole run's) together
-# judge every window of the release-1.0 layout (runs/drc_coverage.rst), and the last two the windows (9,0) and
-# (15,8) that the first 15 missed on the ASAP7 ECO layout of release 1.2. Five at a time, three cores each; the table
+# judge every window of the release-1.0 layout (runs/drc_coverage.rst), the next two the windows (9,0) and (15,8)
+# that the first 15 missed on the ASAP7 ECO layout of release 1.2, and the last five the windows (8,0), (13,0),
+# (14,0), (15,0) and (17,0) that the first 17 missed on the layout of release 1.3. Five at a time, three cores each; the table
 # of the first draw that judged each window goes to build/signoff/drc_coverage/drc_windows.txt, and the target
 # fails on a draw that fails and on a window that no draw judged
-DRC_SEEDS := 0 2 3 10 13 15 20 42 75 91 116858 184801 202052 244751 299962 182460 21031
+DRC_SEEDS := 0 2 3 10 13 15 20 42 75 91 116858 184801 202052 244751 299962 182460 21031 213578 122479 174666 103847 39333
 DRC_CONFIG ?= signoff/ddc_asap7.toml
 DRC_JOBS ?= 5
 DRC_COVERAGE_OUT ?= build/signoff/drc_coverage

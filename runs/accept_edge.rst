@@ -64,7 +64,7 @@ four-state``, ``make formal`` and ``make drc-coverage``.
    views_check sg13g2: PASS
    four-state: PASS
    formal: PASS
-   make drc-coverage: 15 of 17 draws passed, 2 running
+   drc_windows: 162 of 162 windows judged, 0 not (22 draws, runs/drc_coverage.rst)
 
 .. list-table::
    :header-rows: 1
@@ -105,5 +105,14 @@ sharing the machine): ASAP7 6,658 in all, of which detailed route 2,260 and the 
 8,180 in all, of which detailed route 3,474 and the ECO stage's route 3,228. The ASAP7 whole sign-off run took
 1,545 s.
 
-Not run: ``make signoff`` in a clean clone of the release commit, and so no check that a second build gives the
-same databases as runs/release-1.3.sha256.
+``signoff run signoff/ddc_KIT.toml --release`` then passed on both levels (ASAP7 29 passed, IHP 30 passed; with
+the design's own bench alone, mutants 100% and control mutants 85%, mutants 90, 93 and 96 surviving).
+
+The 17 draws of ``make drc-coverage`` judged 157 of the 162 windows; five more draws, chosen as before, judged
+the other five (runs/drc_coverage.rst).
+
+Not run to its end: ``make signoff`` in a clean clone of the release commit. One was started on d61a043 at
+13:17 UTC (at the lowest priority, so that it did not slow the runs above); at 14:25 UTC every database up to
+global route of both kits had the SHA-256 of runs/release-1.3.sha256 (``sha256sum --check`` on those lines),
+and its later stages were still running when this record was written. Its ``make drc-coverage`` holds the 17
+draws of d61a043 and fails on the five windows above.

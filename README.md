@@ -17,7 +17,7 @@ Figures of the 1.3 columns come from run accept-edge-2 on d61a043: the whole `si
 | target | limit | ASAP7 1.2 | ASAP7 1.3 | IHP 1.2 | IHP 1.3 |
 |---|---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| release verdict (`--release`) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (design bench alone: mutants 100% / 85%) | SIGNOFF PASS | running at this commit |
+| release verdict (`--release`) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (design bench alone: mutants 100% / 85%) | SIGNOFF PASS | SIGNOFF PASS (design bench alone: mutants 100% / 85%) |
 | clock, functional | 1.0 GHz / 166 MHz | 1.000 ns | 1.000 ns | 6.024 ns | 6.024 ns |
 | outputs per band per cycle | at least 0.25 | 0.25 | 0.25 | 0.25 | 0.25 |
 | band latency spread | 0 cycles | 0 | 0 | 0 | 0 |
@@ -29,7 +29,7 @@ Figures of the 1.3 columns come from run accept-edge-2 on d61a043: the whole `si
 | port registers from mean arrival, worst corner | 50 ps / 0.3 ns (ASAP7 goal 35 ps, insertion at most 330 ps) | 27.7 ps | 25.1 ps (23.2 / 23.8 / 25.1 at SS / TT / FF) | 0.177 ns | 0.127 ns (-0.127 / +0.090 / +0.087 at slow / typical / fast) |
 | clock-pin slew, typical | 60 ps / 150 ps | -- | 41.7 ps | -- | 97.5 ps |
 | detailed route violations | none | 0 | 0 | 0 | 0 |
-| DRC | no marker (ASAP7: none beyond a stock block's classes) | 0 judged, all 162 windows over 17 draws | 0 judged in the whole run (36 windows); `make drc-coverage` running | 0 | 0 |
+| DRC | no marker (ASAP7: none beyond a stock block's classes) | 0 judged, all 162 windows over 17 draws | 0 judged, all 162 windows over 22 draws (`make drc-coverage`, runs/drc_coverage.rst) | 0 | 0 |
 | LVS | match | pass | pass (no deck: wiring traced to cell pins) | pass | pass |
 | static IR drop | 2% / 3% | 1.30% | 0.99% | 0.15% | 0.17% |
 | workload power | recorded | 28.27 mW | 28.24 mW | 137.3 mW | 137.5 mW |
@@ -49,12 +49,11 @@ The placed cell counts exceed the plan on both kits at every FIR length. The cha
 
 ## Status
 
-Release 1.3, closed: the command path decodes every accepted word in the cycle after its edge, with four reply places and no command skid, so that every read samples its register as after its edge a and every write takes effect at a + 1 whatever the response stream holds (runs/accept_edge.rst); the proof that the reply queue never overflows (`make formal`); the bench's held-reply run with the three cases of late reads and writes, reads, writes and clears checked at their edges in every run with no exception after a stall, and the output hold checked through every reset except the load at F + 2, each seen to fail on the release 1.2 RTL or on a broken copy (tb/README.rst); the documents' statements on the reset load, `scan_en`, reads at an event's edge and around a configuration write, the inner flags' edges, the command rate and the idle conditions; both levels laid out again from the mended RTL with the release 1.1 flow scripts and signed off (SIGNOFF PASS in run accept-edge-2), with the own checks, scan flush of all eight chains, views read-back, four-state check, proofs and the DRC draws of `make drc-coverage` (15 of 17 passed, the last two running at this commit).
+Release 1.3, closed: the command path decodes every accepted word in the cycle after its edge, with four reply places and no command skid, so that every read samples its register as after its edge a and every write takes effect at a + 1 whatever the response stream holds (runs/accept_edge.rst); the proof that the reply queue never overflows (`make formal`); the bench's held-reply run with the three cases of late reads and writes, reads, writes and clears checked at their edges in every run with no exception after a stall, and the output hold checked through every reset except the load at F + 2, each seen to fail on the release 1.2 RTL or on a broken copy (tb/README.rst); the documents' statements on the reset load, `scan_en`, reads at an event's edge and around a configuration write, the inner flags' edges, the command rate and the idle conditions; both levels laid out again from the mended RTL with the release 1.1 flow scripts and signed off (SIGNOFF PASS in run accept-edge-2), with the own checks, scan flush of all eight chains, views read-back, four-state check, proofs and ASAP7 DRC on every window of the die (22 draws, five of them new for this layout); `--release` on both levels passed.
 
 Release 1.3, open:
 
-- `make signoff` has not yet been run from a clean clone of the release commit, so no second build has been compared with runs/release-1.3.sha256; the steps of `make signoff` ran one by one in the working checkout on the databases of run accept-edge-2 (runs/accept_edge.rst).
-- The IHP `--release` run and the last two draws of `make drc-coverage` are running at this commit; the ASAP7 `--release` run passed.
+- `make signoff` has not been run to its end from a clean clone of the release commit. The steps of `make signoff` ran one by one in the working checkout on the databases of run accept-edge-2 (runs/accept_edge.rst). A clean clone of d61a043 started `make signoff` at 13:17 UTC, and every database up to global route of both kits had the SHA-256 of runs/release-1.3.sha256; its later stages were still running when these records were written, and its `make drc-coverage` holds only the first 17 draws, which leave five windows unjudged.
 - Mutant 96 of the default draw (a count that passes 0xFFFF) survives the bench, since no run counts to 0xFFFF; `make formal` runs it as a copy of the register block that fails the proof. A saturation run that counts on to 0xFFFF caught it, but took the bench from about 67,100 to about 314,000 clocks, which sign-off repeats on both netlists (tb/README.rst).
 - At a `--release`, which counts the design's own bench alone, control mutants stand at 85% (bar 70%); the gate bench catches the rest.
 

@@ -59,7 +59,7 @@ Also checked and not a fault: the ASAP7 drop with M9 straps at most 20 um apart 
 Change 1: saturation counts (release 1.2)
 -----------------------------------------
 
-The plan of the sat_count change, made as an ECO on the released databases, was read against the requirements, the plan and the released specification in the same way. Runs named in the last column are recorded in runs/eco_sat_count.rst.
+The plan of the sat_count change, made as an ECO on the released databases, was read against the requirements, the plan and the released specification in the same way. Runs named in the last column are recorded in runs/eco_sat_count.rst. The rows on the ECO levels (C1 to C4 and C7) cover release 1.2, whose ECO stages and checks run at b426376; release 1.3 lays the counts out with the rest of the RTL.
 
 =====  ========  ================================================  ================================================  ===============================================
 id     severity  failing case                                      fix                                               covered by
@@ -77,7 +77,7 @@ C3     serious   IHP leaves hold at most 8 sinks, and new leaf     New flops on 
                  only flops.                                       slot, listed as frozen exceptions.                the IHP ECO layout
 C4     serious   The ECO configurations included the released      Locked limits files named after each ECO level,   ``signoff run --only lock,design,bench,mutants,
                  level's limits file, against the lock rule.       which include the released level's limits.        coverage`` on both ECO levels in CI
-C5     minor     A read followed at once by a clearing write       A count covers the time from its clear to its     ``+test=saturation`` of the patched bench: reads
+C5     minor     A read followed at once by a clearing write       A count covers the time from its clear to its     ``+test=saturation`` of the bench: reads        
                  loses the events counted at the two edges in      read; the interface gives the read-then-clear     and clears back to back from each word phase
                  between.                                          outcome.                                          while E6 saturates, against the model
 C6     minor     The bench's saturation run reaches about 6,500    A proof on the register block of the stop at      ``make formal`` (sat_count prove, and its stuck

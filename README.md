@@ -78,7 +78,7 @@ The test command, which CI runs, is
 
 It runs the model checks, `signoff run --only lock,design,bench,mutants` and `--only coverage` on both levels, the four-state Icarus check, the three proofs of `make formal` with the copies that must fail, the read-back of the committed views of both kits, the flow through global placement on both kits with the flow's own constraint, supply, floorplan and scan checks, and `signoff run --early` on both placed databases (34 minutes in a clean clone with an empty HOME on 1f143a5, with the release runs sharing the machine).
 
-`make signoff` builds both levels from a clean checkout to GDS and views (ASAP7 at 8 threads and IHP at 4, side by side), runs the whole sign-off of each with `--record`, then the own checks, the scan flush, the read-back of the committed views, the hand-off folders, the four-state check, `make formal` and `make drc-coverage` on the ASAP7 layout. Wall time per stage is in runs/make_signoff.rst. `make signoff RUN=NAME` names the run in the hand-off manifests. Other targets: `make cases`, `make model-check`, `make bench`, `make KIT=asap7 synth floorplan place cts global_route detail_route fill eco final views` (and `KIT=sg13g2`), `make KIT=asap7 own-checks`, `make KIT=asap7 scan-flush`, `make four-state`, `make formal`, `make drc-coverage`, `make pictures`, `make release-digest` and `make release-check`. The views stage writes the LEF, Liberty and SPEF for the slow, typical and fast corners, the final netlist and the SDC of each mode to build/flow/KIT/views/; `make KIT=asap7 handoff` collects them with the GDS and a manifest into build/handoff/KIT/, and `make KIT=asap7 views-commit` renews the LEF and Liberty committed under views/KIT/, which sign-off holds to the built ones. views/KIT_eco_sat_count/ holds the views of the release 1.2 ECO levels, whose sign-off configurations (signoff/ddc_KIT_eco_sat_count.toml) run at b426376.
+`make signoff` builds both levels from a clean checkout to GDS and views (ASAP7 at 8 threads and IHP at 4, side by side), runs the whole sign-off of each with `--record`, then the own checks, the scan flush, the read-back of the committed views, the hand-off folders, the four-state check, `make formal` and `make drc-coverage` on the ASAP7 layout. Wall time per stage is in runs/make_signoff.rst (releases 1.0 to 1.2) and runs/accept_edge.rst (the flow of release 1.3). `make signoff RUN=NAME` names the run in the hand-off manifests. Other targets: `make cases`, `make model-check`, `make bench`, `make KIT=asap7 synth floorplan place cts global_route detail_route fill eco final views` (and `KIT=sg13g2`), `make KIT=asap7 own-checks`, `make KIT=asap7 scan-flush`, `make four-state`, `make formal`, `make drc-coverage`, `make pictures`, `make release-digest` and `make release-check`. The views stage writes the LEF, Liberty and SPEF for the slow, typical and fast corners, the final netlist and the SDC of each mode to build/flow/KIT/views/; `make KIT=asap7 handoff` collects them with the GDS and a manifest into build/handoff/KIT/, and `make KIT=asap7 views-commit` renews the LEF and Liberty committed under views/KIT/, which sign-off holds to the built ones. views/KIT_eco_sat_count/ holds the views of the release 1.2 ECO levels, whose sign-off configurations (signoff/ddc_KIT_eco_sat_count.toml) run at b426376.
 
 Tools the project needs, all on the machine image: `signoff` (the project's sign-off), Yosys with read_slang, SymbiYosys with ABC, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with numpy, and the ASAP7 and IHP SG13G2 kits with OpenROAD-flow-scripts' platform files. `.ci/run` installs the Debian and Python packages it uses.
 

@@ -112,7 +112,8 @@ The 17 draws of ``make drc-coverage`` judged 157 of the 162 windows; five more d
 the other five (runs/drc_coverage.rst).
 
 Not run to its end: ``make signoff`` in a clean clone of the release commit. One was started on d61a043 at
-13:17 UTC (at the lowest priority, so that it did not slow the runs above); at 14:25 UTC every database up to
-global route of both kits had the SHA-256 of runs/release-1.3.sha256 (``sha256sum --check`` on those lines),
-and its later stages were still running when this record was written. Its ``make drc-coverage`` holds the 17
+13:17 UTC (at the lowest priority, so that it did not slow the runs above). It rebuilt every database of both
+kits, from synthesis to the final database and DEF, with the SHA-256 of runs/release-1.3.sha256
+(``sha256sum --check --strict``: 28 of 28 OK at 15:33 UTC); its whole sign-off runs and later steps were still
+running when this record was written. Its ``make drc-coverage`` holds the 17
 draws of d61a043 and fails on the five windows above.

@@ -53,7 +53,7 @@ Release 1.3, closed: the command path decodes every accepted word in the cycle a
 
 Release 1.3, open:
 
-- `make signoff` has not been run to its end from a clean clone of the release commit. The steps of `make signoff` ran one by one in the working checkout on the databases of run accept-edge-2 (runs/accept_edge.rst). A clean clone of d61a043 started `make signoff` at 13:17 UTC, and every database up to global route of both kits had the SHA-256 of runs/release-1.3.sha256; its later stages were still running when these records were written, and its `make drc-coverage` holds only the first 17 draws, which leave five windows unjudged.
+- `make signoff` has not been run to its end from a clean clone of the release commit. The steps of `make signoff` ran one by one in the working checkout on the databases of run accept-edge-2 (runs/accept_edge.rst). A clean clone of d61a043 started `make signoff` at 13:17 UTC and rebuilt every database of both kits, from synthesis to the final database and DEF, with the SHA-256 of runs/release-1.3.sha256 (`sha256sum --check --strict`: 28 of 28 OK at 15:33 UTC); its whole sign-off runs and later steps were still running when these records were written, and its `make drc-coverage` holds only the first 17 draws, which leave five windows unjudged.
 - Mutant 96 of the default draw (a count that passes 0xFFFF) survives the bench, since no run counts to 0xFFFF; `make formal` runs it as a copy of the register block that fails the proof. A saturation run that counts on to 0xFFFF caught it, but took the bench from about 67,100 to about 314,000 clocks, which sign-off repeats on both netlists (tb/README.rst).
 - At a `--release`, which counts the design's own bench alone, control mutants stand at 85% (bar 70%); the gate bench catches the rest.
 

@@ -3,7 +3,7 @@ Integration notes
 
 The down-converter is delivered as one flat hard block for each kit, built from the same RTL (top module ``gnss_ddc``): level ``ddc_asap7`` on ASAP7 at 1.0 GHz and level ``ddc_sg13g2`` on IHP SG13G2 at 166 MHz. It has one clock, ``clk``, one reset, ``rst_n``, and no macros or memories. Its behaviour at the ports is given in the interface specification (*GNSS direct-RF down-converter interface*) and its design in the specification (*GNSS direct-RF down-converter specification*).
 
-The figures below are those of release 1.3 (run accept-edge-2, RTL 7daf7aa), which ends in SIGNOFF PASS on both levels. Each table of figures names its run and the report that gave it. When a new layout is signed off, the tables are read again from the same reports.
+The figures below are those of release 1.3 (run release-1.3, commit 6fef88b), which ends in SIGNOFF PASS on both levels. Each table of figures names its run and the report that gave it. When a new layout is signed off, the tables are read again from the same reports.
 
 
 Hand-off views
@@ -38,7 +38,7 @@ fast       FF, 0.77 V, 0 C              fast_1p32V_m40C
 
 The kit has one set of extraction rules, so the three SPEF files hold the same parasitics. The timing models are written in the functional mode. Each Liberty file is written in an OpenROAD session that loads only its own corner, because with several corners loaded every view takes the slow corner's clock-to-output and hides hold misses at the chip. The constraints for the timing models leave out ``set_driving_cell``, so the clock tree arcs count from the ``clk`` pin and the chip's own clock driver is not counted twice.
 
-The LEF and the three Liberty files are also committed in views/asap7/ and views/sg13g2/. Sign-off holds them to the ones just rebuilt (its ``rebuilt`` check, Liberty figures within 1% or 0.5 ps), so a committed view that no longer matches the layout fails the level. In run accept-edge-2 the committed views equal the rebuilt ones. ``make KIT=asap7 views-check`` (and ``KIT=sg13g2``) reads the views back: the LEF in OpenROAD with the kit's technology LEF, and the Liberty files in OpenSTA with the block linked as one cell.
+The LEF and the three Liberty files are also committed in views/asap7/ and views/sg13g2/. Sign-off holds them to the ones just rebuilt (its ``rebuilt`` check, Liberty figures within 1% or 0.5 ps), so a committed view that no longer matches the layout fails the level. In run release-1.3 the committed views are byte for byte the rebuilt ones. ``make KIT=asap7 views-check`` (and ``KIT=sg13g2``) reads the views back: the LEF in OpenROAD with the kit's technology LEF, and the Liberty files in OpenSTA with the block linked as one cell.
 
 The SDC files give port delays against the clock pin of a register inside the block whose arrival is the mean arrival (``-reference_pin``). They apply where the block's netlist and SPEF are read. With the Liberty views, the arcs already include the block's clock tree.
 
@@ -65,7 +65,7 @@ Clock
 
 ``clk`` enters at the centre of the west edge and drives one tree with a single level of clock gates. The port budgets count from the mean clock arrival over all register clock pins, so the chip balances the block by that mean arrival, not by its latest register. Offsets are the arrival of the worst port register less the mean, positive when later.
 
-Figures of run accept-edge-2:
+Figures of run release-1.3:
 
 =============  =============  ================  ==================================
 corner         mean arrival   latest register   worst port register offset
@@ -126,7 +126,7 @@ VSS    20 straps 1.6 um wide, 9 um apart, and 2 edge shapes         27 straps 2.
 
 The specification holds the static IR drop of each rail to 2% (ASAP7, 0.7 V) and 3% (IHP, 1.2 V) at the workload's power, fed at the block pins (the locked ``ir_drop_pct`` of each level). The chip's drop up to the block's pins adds to the block's own. Where the chip holds a rail to the same limit from its supply to the block's cells, its own grid may drop at most the remainder at the block's pins, at the block's workload power.
 
-Figures of sign-off's ir and power checks, run accept-edge-2:
+Figures of sign-off's ir and power checks, run release-1.3:
 
 ===============  ==========  ===================  ===================  ===================
 kit              power       rail                 block's drop         left to the chip
@@ -148,7 +148,7 @@ The block has full scan in eight chains, from ``scan_in[i]`` to ``scan_out[i]``,
 The chains are stitched by location after global placement (flow/scan.tcl). The scan flip-flops are split west to east into eight strips of equal count, chain 0 in the west. Each chain runs north through the west half of its strip and back south through the east half, row by row. No chain ends on the first stage of the reset synchronizer. The order of every chain is that of the final netlist, and build/flow/KIT/3_1_global_place.chains lists each chain's length and its first and last flip-flop.
 
 ===============================  =====================================  =====================================
-item                             ASAP7 (accept-edge-2)                  IHP (accept-edge-2)
+item                             ASAP7 (release-1.3)                    IHP (release-1.3)
 ===============================  =====================================  =====================================
 scan flip-flops                  10,264 (``SDFHx1``)                    10,232 (``sg13g2_sdfrbpq_1``)
 chain length                     1,283 (every chain)                    1,279 (every chain)
@@ -156,7 +156,7 @@ shift period                     5.0 ns                                 20.0 ns
 polarity                         every stage inverts                    no inversion
 ===============================  =====================================  =====================================
 
-On ASAP7 the scan flip-flop ``SDFHx1`` has only an inverting output (QN), which drives the next stage's scan input. A pattern shifted through a chain of length L therefore leaves ``scan_out`` inverted when L is odd, and a value held in the flip-flop at position p (1 next to ``scan_in``) leaves inverted when L - p is even. ATPG takes the polarities from the final netlist. The scan flush test (``make KIT=asap7 scan-flush``, described in *Scan flush simulation*) passed through all eight chains of the final netlists of run accept-edge-2, over 1,795 and 1,791 shift edges.
+On ASAP7 the scan flip-flop ``SDFHx1`` has only an inverting output (QN), which drives the next stage's scan input. A pattern shifted through a chain of length L therefore leaves ``scan_out`` inverted when L is odd, and a value held in the flip-flop at position p (1 next to ``scan_in``) leaves inverted when L - p is even. ATPG takes the polarities from the final netlist. The scan flush test (``make KIT=asap7 scan-flush``, described in *Scan flush simulation*) passed through all eight chains of the final netlists of run release-1.3, over 1,795 and 1,791 shift edges.
 
 
 Hold margin for chip timing
@@ -164,7 +164,7 @@ Hold margin for chip timing
 
 The block's hold slack is the margin that it leaves for chip timing. It includes the hold uncertainty (8 ps and 50 ps) and the 5% derate of the constraints.
 
-Figures of sign-off's slack check, run accept-edge-2:
+Figures of sign-off's slack check, run release-1.3:
 
 =====  ===========  ===========  ===========  ==================================================================
 mode   corner       ASAP7        IHP          worst path

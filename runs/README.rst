@@ -431,7 +431,7 @@ judged markers. Cell counts include taps, ties, clock and repair buffers but not
    * - accept-edge-2
      - ASAP7
      - 7daf7aa, flow scripts of release 1.1
-     - routed, ECO stage, whole sign-off run with ``--record``: SIGNOFF PASS (release 1.3)
+     - routed, ECO stage, whole sign-off run with ``--record``: SIGNOFF PASS (the layout of release 1.3)
      - 0.038
      - 0
      - 0.017
@@ -444,7 +444,7 @@ judged markers. Cell counts include taps, ties, clock and repair buffers but not
    * - accept-edge-2
      - IHP
      - 7daf7aa, flow scripts of release 1.1
-     - routed, ECO stage, whole sign-off run with ``--record``: SIGNOFF PASS (release 1.3)
+     - routed, ECO stage, whole sign-off run with ``--record``: SIGNOFF PASS (the layout of release 1.3)
      - 0.205
      - 0
      - 0.094
@@ -454,6 +454,32 @@ judged markers. Cell counts include taps, ties, clock and repair buffers but not
      - 72,327
      - 0.018
      - accept_edge.rst
+   * - release-1.3
+     - ASAP7
+     - 7daf7aa, flow scripts of release 1.1, commit 6fef88b
+     - ``make signoff`` from a clean clone, databases equal to accept-edge-2's; SIGNOFF PASS, ``--release`` PASS
+     - 0.038
+     - 0
+     - 0.017
+     - 0
+     - 0 / 0
+     - 9,659
+     - 60,897
+     - 0.014
+     - release.rst
+   * - release-1.3
+     - IHP
+     - 7daf7aa, flow scripts of release 1.1, commit 6fef88b
+     - ``make signoff`` from a clean clone, databases equal to accept-edge-2's; SIGNOFF PASS, ``--release`` PASS
+     - 0.205
+     - 0
+     - 0.094
+     - 0
+     - 0 / 0
+     - 1,285,758
+     - 72,327
+     - 0.018
+     - release.rst
 
 ASAP7 leakage recovery
 ----------------------
@@ -487,12 +513,12 @@ of both modes.
      - +38.9
      - +12.2
 
-Other records: accept_edge.rst (release 1.3, the command path mend and the new layouts), release.rst (releases 1.2, 1.1 and 1.0, their make signoff and release runs), eco.rst (the ECO stage and its
+Other records: accept_edge.rst (release 1.3, the command path mend and the new layouts), release.rst (releases 1.3, 1.2, 1.1 and 1.0, their make signoff and release runs), eco.rst (the ECO stage and its
 failed route attempts), drc_coverage.rst (ASAP7 DRC on every window, ``make drc-coverage``; drc_windows.txt is its table), views_check.rst
 (read-back of the committed views), rtl_freeze.rst (freeze commit and outline), make_signoff.rst (wall time per
 stage), clock_tree.rst and clock_tree_trial.rst (tree settings), asap7_power_grid.rst (grid, rail stacks and
 strap pitch), own_checks.rst, scan_flush.rst, four_state.rst, model_checks.rst and floorplan_check.rst.
 signoff.csv holds the main figures of the recorded whole runs (written by ``signoff run --record``, last by
-accept-edge-2 for ddc_asap7 and ddc_sg13g2), and ddc_asap7_route.png and ddc_sg13g2_route.png are the routed
+release-1.3 for ddc_asap7 and ddc_sg13g2, with the figures of accept-edge-2), and ddc_asap7_route.png and ddc_sg13g2_route.png are the routed
 layouts of accept-edge-2 (``make pictures``, from flow/layout_picture.py); the two pictures named
 ddc_KIT_eco_sat_count_route.png are the ECO layouts of release 1.2.

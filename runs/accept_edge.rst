@@ -111,9 +111,8 @@ the design's own bench alone, mutants 100% and control mutants 85%, mutants 90, 
 The 17 draws of ``make drc-coverage`` judged 157 of the 162 windows; five more draws, chosen as before, judged
 the other five (runs/drc_coverage.rst).
 
-Not run to its end: ``make signoff`` in a clean clone of the release commit. One was started on d61a043 at
-13:17 UTC (at the lowest priority, so that it did not slow the runs above). It rebuilt every database of both
-kits, from synthesis to the final database and DEF, with the SHA-256 of runs/release-1.3.sha256
-(``sha256sum --check --strict``: 28 of 28 OK at 15:33 UTC); its whole sign-off runs and later steps were still
-running when this record was written. Its ``make drc-coverage`` holds the 17
-draws of d61a043 and fails on the five windows above.
+A ``make signoff`` in a clean clone of d61a043, started at 13:17 UTC, rebuilt every database of both kits with
+the SHA-256 of runs/release-1.3.sha256 (``sha256sum --check --strict``: 28 of 28 OK at 15:33 UTC) and was stopped
+before its sign-off steps ended; its ``make drc-coverage`` held the 17 draws of d61a043, which leave the five
+windows above unjudged. Release 1.3's own run is release-1.3, on 6fef88b, whose Makefile holds all 22 draws
+(runs/release.rst).

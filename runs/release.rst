@@ -1,3 +1,92 @@
+Release 1.3
+===========
+
+Release 1.3 lays out both levels anew from one RTL, which holds the saturation counts of release 1.2 and the
+command path that decodes every accepted word in the cycle after its acceptance edge (runs/accept_edge.rst). Its
+``make signoff`` builds the two released levels only; the sat_count ECO of release 1.2 stays in eco/ outside
+the build and runs at b426376.
+
+Release 1.3 is commit 6fef88b. Its run, release-1.3, is one ``make signoff RUN=release-1.3`` in a clean clone
+of that commit with an empty ``build/``, placed beside the specification's lock so that the lock check runs,
+started at 16:11 UTC on 27 December, which ended with exit status 0 after 10,564 s (2 h 56 min), followed in the
+same clone by ``signoff run signoff/NAME.toml --release --out build/signoff/NAME.release`` on both levels at
+``-j 3``, each started as soon as its level's whole sign-off run in ``make signoff`` had ended (so they shared
+the machine with the rest of the run). The commits after 6fef88b change records only.
+
+- Every database of both kits, from synthesis to the final database and DEF, has the SHA-256 of
+  runs/release-1.3.sha256, the list written from the development run accept-edge-2 (``sha256sum --check
+  --strict``: 28 of 28 OK), so the figures of runs/accept_edge.rst are this run's.
+- The rebuilt LEF and Liberty files of both kits are byte for byte the ones committed under views/, and the
+  whole runs wrote runs/signoff.csv unchanged.
+- The hand-off manifests in build/handoff/asap7/ and build/handoff/sg13g2/ name commit 6fef88b (without
+  ``-dirty``) and run release-1.3.
+
+make signoff
+------------
+
+.. code-block:: text
+
+   SIGNOFF PASS ddc_asap7: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+   SIGNOFF PASS ddc_sg13g2: 29 passed; not applicable: frozen, macros, levels, faults, record
+   own checks asap7: clock_insertion, port_skew, utilization, vt_mix PASS; clock_slew NOT APPLICABLE
+   own checks sg13g2: clock_insertion, port_skew, utilization, topmetal2_spacing PASS; clock_slew NOT APPLICABLE
+   scan-flush: PASS asap7 8 chains, 1795 edges
+   views_check asap7: PASS
+   scan-flush: PASS sg13g2 8 chains, 1791 edges
+   views_check sg13g2: PASS
+   four-state: PASS
+   formal: shift_load prove PASS as expected; shift_load stuck FAIL as expected
+   formal: sat_count prove PASS as expected; sat_count stuck and flag FAIL as expected
+   formal: reply_room prove PASS as expected; reply_room deep FAIL as expected
+   drc_windows: 162 of 162 windows judged, 0 not (22 draws)
+
+All 22 draws of ``make drc-coverage`` passed, with the new windows per draw of runs/drc_coverage.rst, and their
+table of first draws is the one of runs/drc_windows.txt. The clock-slew own check is not applicable on either
+level (no SDC sets a clock-path transition limit).
+
+Wall time, 8 threads for ASAP7 and 4 for IHP, side by side (build/flow/KIT/stage_times.txt of the clone, in
+seconds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kit
+     - synthesis to global route
+     - detailed route
+     - fill and ECO stage
+     - ECO route
+     - final and views
+     - whole sign-off run
+   * - ASAP7
+     - 978
+     - 1,434
+     - 281
+     - 1,437
+     - 251
+     - 1,141
+   * - IHP
+     - 544
+     - 2,405
+     - 167
+     - 2,194
+     - 250
+     - 1,761
+
+Release runs
+------------
+
+.. code-block:: text
+
+   SIGNOFF PASS ddc_asap7: 29 passed; not applicable: frozen, macros, antenna, levels, faults       (1,309 s)
+   SIGNOFF PASS ddc_sg13g2: 30 passed; not applicable: frozen, macros, levels, faults              (1,428 s)
+
+The release bars count the design's own bench alone: control mutants stand at 85% against the 70% bar on both
+levels, with three survivors: 90 and 93 (a lane's ``gate_full`` stuck at 1, power only), which the gate bench
+catches in the whole runs as in the earlier releases, and 96 (a count that passes 0xFFFF), which no bench run
+reaches and ``make formal``'s stuck copy of the count stop catches. The release runs' ASAP7 DRC is the default
+draw; the whole die was judged by ``make drc-coverage`` in the same run. The IHP extra rules were left out as
+sign-off does for a release of this size, and the kits' density rules were not run.
+
 Release 1.2
 ===========
 

@@ -1,8 +1,8 @@
 # Assemblage-DDC
 
-Release 1.3 is commit d61a043, signed off by run accept-edge-2 (runs/accept_edge.rst). It mends the command path, so that a read returns its register as it stands after the edge that accepts it and a write takes effect at the next edge, whatever the response stream holds. Both levels are laid out again from one RTL, which holds the saturation counts of release 1.2 and the mend, with the flow scripts of release 1.1 unchanged. The scripts of the sat_count ECO, by which release 1.2 was made, stay in eco/ outside the build and CI and run at commit b426376.
+Release 1.3 is commit 6fef88b, signed off by run release-1.3: one `make signoff` in a clean clone of that commit, then `signoff run signoff/NAME.toml --release` on both levels (runs/release.rst). The scripts and patches of the sat_count ECO, by which release 1.2 was made, stay in eco/ outside the build and CI and run at commit b426376.
 
-Earlier releases: 1.2 is commit b426376 (run release-1.2, the ECO sat_count on the release 1.1 layouts), 1.1 is commit 8a398f9 (run release-1.1) and 1.0 is commit bb48991 (run release-1.0), each from one `make signoff` in a clean clone (runs/release.rst).
+Earlier releases, each from one `make signoff` in a clean clone (runs/release.rst): 1.2 is commit b426376 (run release-1.2, the ECO sat_count on the release 1.1 layouts), 1.1 is commit 8a398f9 (run release-1.1) and 1.0 is commit bb48991 (run release-1.0).
 
 A triple-band GNSS direct-RF digital down-converter. It takes four 8-bit samples per clock from the converter back end, mixes each band (E1, E5, E6) with its own LO at a multiple of Fs/16, decimates by 16 through three multiplierless half-bands and a channel FIR, and delivers complex 8-bit I and Q per band at one sample per four clocks, with a valid and a time mark at a latency that is equal across bands. Configuration is in-band on a 32-bit command stream with replies on a 32-bit response stream. One flat SystemVerilog RTL is hardened on ASAP7 at 1.0 GHz and on IHP SG13G2 at 166 MHz.
 
@@ -12,7 +12,7 @@ The RTL was frozen at 45f7a73, and every later change is listed with its reason 
 
 ## Targets and measured results
 
-Figures of the 1.3 columns come from run accept-edge-2 on d61a043: the whole `signoff run` of each level with `--record` (runs/signoff.csv), and the own checks, the scan flush, the read-back of the committed views, the four-state check, the proofs and `make drc-coverage` on the same final databases. The 1.2 columns are those of the ECO levels in run release-1.2 (runs/release.rst).
+Figures of the 1.3 columns come from run release-1.3 on 6fef88b: the whole `signoff run` of each level with `--record` in `make signoff` (runs/signoff.csv), the own checks, the scan flush, the read-back of the committed views, the four-state check, the proofs and `make drc-coverage` of the same run, and `--release` on both levels after it. The 1.2 columns are those of the ECO levels in run release-1.2 (runs/release.rst).
 
 | target | limit | ASAP7 1.2 | ASAP7 1.3 | IHP 1.2 | IHP 1.3 |
 |---|---|---|---|---|---|
@@ -49,16 +49,12 @@ The placed cell counts exceed the plan on both kits at every FIR length. The cha
 
 ## Status
 
-Release 1.3, closed: the command path decodes every accepted word in the cycle after its edge, with four reply places and no command skid, so that every read samples its register as after its edge a and every write takes effect at a + 1 whatever the response stream holds (runs/accept_edge.rst); the proof that the reply queue never overflows (`make formal`); the bench's held-reply run with the three cases of late reads and writes, reads, writes and clears checked at their edges in every run with no exception after a stall, and the output hold checked through every reset except the load at F + 2, each seen to fail on the release 1.2 RTL or on a broken copy (tb/README.rst); the documents' statements on the reset load, `scan_en`, reads at an event's edge and around a configuration write, the inner flags' edges, the command rate and the idle conditions; both levels laid out again from the mended RTL with the release 1.1 flow scripts and signed off (SIGNOFF PASS in run accept-edge-2), with the own checks, scan flush of all eight chains, views read-back, four-state check, proofs and ASAP7 DRC on every window of the die (22 draws, five of them new for this layout); `--release` on both levels passed.
+Release 1.3 is signed off: in run release-1.3 both levels gave SIGNOFF PASS, in the whole run of `make signoff` and at `--release`, and every other step of `make signoff` passed (the table above). No item of any level is listed in signoff/pending.
 
-Release 1.3, open:
+Open, with what is known:
 
-- `make signoff` has not been run to its end from a clean clone of the release commit. The steps of `make signoff` ran one by one in the working checkout on the databases of run accept-edge-2 (runs/accept_edge.rst). A clean clone of d61a043 started `make signoff` at 13:17 UTC and rebuilt every database of both kits, from synthesis to the final database and DEF, with the SHA-256 of runs/release-1.3.sha256 (`sha256sum --check --strict`: 28 of 28 OK at 15:33 UTC); its whole sign-off runs and later steps were still running when these records were written, and its `make drc-coverage` holds only the first 17 draws, which leave five windows unjudged.
 - Mutant 96 of the default draw (a count that passes 0xFFFF) survives the bench, since no run counts to 0xFFFF; `make formal` runs it as a copy of the register block that fails the proof. A saturation run that counts on to 0xFFFF caught it, but took the bench from about 67,100 to about 314,000 clocks, which sign-off repeats on both netlists (tb/README.rst).
 - At a `--release`, which counts the design's own bench alone, control mutants stand at 85% (bar 70%); the gate bench catches the rest.
-
-Open from earlier releases, with what is known:
-
 - About 15,000 ASAP7 DRC markers in rule classes that stock blocks also break are not judged, and the kits' density rules are not run.
 - The ECO stage of the flow lays every signal wire again, because the detailed router does not read a routed database's own wires back faithfully (runs/eco.rst).
 - One mutant of the second draw (E1's shift loaded one edge late) survives sign-off's mutation check; `make formal` proves that it changes no port value (tb/README.rst).
@@ -66,9 +62,7 @@ Open from earlier releases, with what is known:
 - Placed cells exceed the plan's estimate on both kits (above).
 - No clock-path transition limit is set in the SDC, so the own clock-slew check is not applicable; sign-off's clock check limits clock-pin slew.
 - The three SPEF files of each kit's hand-off come from the kit's one set of extraction rules and are the same.
-- The lock check is not applicable in a clone placed where the specification's lock does not lie beside it; it passed in the whole sign-off runs of accept-edge-2.
-
-No item of any level is listed in signoff/pending.
+- The lock check is not applicable in a clone placed where the specification's lock does not lie beside it (it ran and passed in run release-1.3).
 
 ## Building and testing
 
@@ -78,7 +72,7 @@ The test command, which CI runs, is
 
 It runs the model checks, `signoff run --only lock,design,bench,mutants` and `--only coverage` on both levels, the four-state Icarus check, the three proofs of `make formal` with the copies that must fail, the read-back of the committed views of both kits, the flow through global placement on both kits with the flow's own constraint, supply, floorplan and scan checks, and `signoff run --early` on both placed databases (34 minutes in a clean clone with an empty HOME on 1f143a5, with the release runs sharing the machine).
 
-`make signoff` builds both levels from a clean checkout to GDS and views (ASAP7 at 8 threads and IHP at 4, side by side), runs the whole sign-off of each with `--record`, then the own checks, the scan flush, the read-back of the committed views, the hand-off folders, the four-state check, `make formal` and `make drc-coverage` on the ASAP7 layout. Wall time per stage is in runs/make_signoff.rst (releases 1.0 to 1.2) and runs/accept_edge.rst (the flow of release 1.3). `make signoff RUN=NAME` names the run in the hand-off manifests. Other targets: `make cases`, `make model-check`, `make bench`, `make KIT=asap7 synth floorplan place cts global_route detail_route fill eco final views` (and `KIT=sg13g2`), `make KIT=asap7 own-checks`, `make KIT=asap7 scan-flush`, `make four-state`, `make formal`, `make drc-coverage`, `make pictures`, `make release-digest` and `make release-check`. The views stage writes the LEF, Liberty and SPEF for the slow, typical and fast corners, the final netlist and the SDC of each mode to build/flow/KIT/views/; `make KIT=asap7 handoff` collects them with the GDS and a manifest into build/handoff/KIT/, and `make KIT=asap7 views-commit` renews the LEF and Liberty committed under views/KIT/, which sign-off holds to the built ones. views/KIT_eco_sat_count/ holds the views of the release 1.2 ECO levels, whose sign-off configurations (signoff/ddc_KIT_eco_sat_count.toml) run at b426376.
+`make signoff` builds both levels from a clean checkout to GDS and views (ASAP7 at 8 threads and IHP at 4, side by side), runs the whole sign-off of each with `--record`, then the own checks, the scan flush, the read-back of the committed views, the hand-off folders, the four-state check, `make formal` and `make drc-coverage` on the ASAP7 layout. Wall time per stage is in runs/make_signoff.rst (releases 1.0 to 1.2) and runs/release.rst (release 1.3: 4,381 s for ASAP7 and 5,560 s for IHP to views, side by side, then 1,141 s and 1,761 s of whole sign-off). `make signoff RUN=NAME` names the run in the hand-off manifests. Other targets: `make cases`, `make model-check`, `make bench`, `make KIT=asap7 synth floorplan place cts global_route detail_route fill eco final views` (and `KIT=sg13g2`), `make KIT=asap7 own-checks`, `make KIT=asap7 scan-flush`, `make four-state`, `make formal`, `make drc-coverage`, `make pictures`, `make release-digest` and `make release-check`. The views stage writes the LEF, Liberty and SPEF for the slow, typical and fast corners, the final netlist and the SDC of each mode to build/flow/KIT/views/; `make KIT=asap7 handoff` collects them with the GDS and a manifest into build/handoff/KIT/, and `make KIT=asap7 views-commit` renews the LEF and Liberty committed under views/KIT/, which sign-off holds to the built ones. views/KIT_eco_sat_count/ holds the views of the release 1.2 ECO levels, whose sign-off configurations (signoff/ddc_KIT_eco_sat_count.toml) run at b426376.
 
 Tools the project needs, all on the machine image: `signoff` (the project's sign-off), Yosys with read_slang, SymbiYosys with ABC, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with numpy, and the ASAP7 and IHP SG13G2 kits with OpenROAD-flow-scripts' platform files. `.ci/run` installs the Debian and Python packages it uses.
 
